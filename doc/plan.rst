@@ -1,0 +1,351 @@
+Implementation plan
+===================
+
+Mandola-UOC is the decoded-op cache of one core of a 128-core server processor. It holds 6,144
+decoded ops as 1,024 lines of six 64-bit ops, in four ways of 256 sets, and each op carries 16
+hint bits that retirement trains. It is built in ASAP7 at 900 MHz as a top level with five
+hardened partitions, four copies of one bank and one training partition. The ports, formats and
+ordering rules are given in the interface specification (Interface, all sections), which this
+plan does not repeat.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - content
+     - outline
+   * - top
+     - ``uoc_top``
+     - one
+     - lookup and fill input stages, configuration registers, response steering, ops queue
+     - square
+   * - bank
+     - ``uoc_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - tags, data and hints of 64 sets, write buffer
+     - square, 53% utilization
+   * - training
+     - ``uoc_train``
+     - ``u_train``
+     - record coalescing, line table, credits, drop counter
+     - 2:1, 56% utilization
+
+Banks are interleaved by set: bank *b* holds the sets whose ``addr[6:5]`` is *b*, so consecutive
+32-byte fetch windows go to different banks. Every level has one clock port ``clk``, the
+synchronous active-low reset ``rst_n`` and four scan chains. The functional mode ``func`` names the
+clock ``core_clk`` (1,111 ps) and the scan shift mode ``shift`` names it ``scan_clk`` (10 ns).
+
+Bank
+----
+
+Each bank holds 64 sets of four ways in six macros, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - content
+   * - ``u_tag``
+     - ``fakeram7_64x256``
+     - 64 x 256
+     - four 64-bit tag entries of one set
+   * - ``u_data0`` to ``u_data2``
+     - ``fakeram_256x128``
+     - 256 x 128
+     - ops 0-1, 2-3 and 4-5 of a line, addressed by set and way
+   * - ``u_hint_lo``
+     - ``fakeram_256x64``
+     - 256 x 64
+     - hints of ops 0 to 3
+   * - ``u_hint_hi``
+     - ``fakeram7_256x32``
+     - 256 x 32
+     - hints of ops 4 and 5
+
+A tag entry holds the 40-bit compared tag in ``[39:0]`` and the op count in ``[42:40]``. The
+macros have no write mask, so a tag write rewrites the whole set from the word read two edges
+earlier. Valid bits (4 per set) and the replacement pointer (2 bits per set) are flip-flops, so a
+reset or a flush clears them in one cycle and the memories never need a walk.
+
+The kit's simulation models OR each write into the old word, and the model of
+``fakeram7_64x256`` is an empty stub. The project therefore has plain-write models of all four
+types, named as the macros' models at both levels. In them, as in the kit's, ``rd_out`` is unknown
+after a cycle without ``ce_in``.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+Edges are counted from the edge at which the top accepts the lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - where
+     - registered or launched
+   * - 0
+     - top, north strip
+     - lookup input register, with the bank decoded
+   * - 1
+     - bank input stage
+     - set, tag and valid
+   * - 2
+     - ``u_tag``
+     - tag read; valid bits and pointer of the set registered beside it
+   * - 3
+     - data and hint macros
+     - read of the hit way; the address is the compare and way select of this cycle
+   * - 4
+     - bank output register
+     - 384 data bits, 96 hint bits after read-through, hit, way and count
+   * - 5
+     - top, ends of the spine
+     - north pair (banks 0 and 1) and south pair (banks 2 and 3), each ORed
+   * - 6
+     - top, east column
+     - ops queue, with count and hint-enable masking; ``ops_valid`` rises after this edge
+
+Lookup to ops is six cycles, against the limit of eight. The path from edge 2 to edge 3 is the
+hardest. It runs from the registered tag read (218 ps from the clock in the macro's view, 240 ps
+with its derate) through the 40-bit compare on four ways, the way select and the address
+multiplexer to the address pins of five macros (50 ps setup). The hint port's choice between the
+lookup and a buffered write is decided from the stage-2 valid bits alone, so only the way
+arrives late.
+
+A bank's output register holds zeros when it returns no line, and a miss returns zeros in every
+field but the hit bit, so no field is unknown and the top combines the banks with OR gates.
+
+Fill
+~~~~
+
+A fill travels the same pipeline. It reads the set at edge 2, takes the way of a matching valid
+line if there is one, else the lowest invalid way, else the pointer's way, and writes tag, data
+and initial hints at edge 3. The top sends the fill data one cycle after the fill itself, so it is
+registered once in the bank at edge 2 and written from that register at edge 3.
+
+Slot rule
+~~~~~~~~~
+
+The tag macro is written at a fill's edge 3, which is the edge at which a transfer in the next
+slot would read it. The slot after a fill is therefore a bubble. The bank of a lookup is known
+only when its address arrives, so a fill takes a slot of the whole stream and the top holds
+``lookup_ready`` low for the fill's slot and its bubble. An accepted lookup never waits.
+
+The slot after a bubble is always offered to lookups, so fills take at most one slot in three.
+With both ports held valid the pattern is fill, bubble, lookup, and a waiting lookup is taken
+within three cycles. A configuration write follows the same rule, which keeps flushes and
+setting changes in order with the lookup stream.
+
+Write buffer
+~~~~~~~~~~~~
+
+Sidecar updates from training enter a write buffer of ``WRITE_BUFFER_DEPTH`` entries keyed by
+set and way. The plan sets 16 and accepts 8 to 24. Depth changes only the drop rate. Each entry
+is applied by a read of both hint macros and a later write, and each of these port cycles is
+taken only when no lookup or fill of the bank is at stage 2. One entry is in progress at a time,
+with its read data held in one 96-bit register, so the buffer's size is the entries' keys and
+deltas alone.
+
+An update whose line is buffered merges into its entry, and merging gives exactly the result of
+applying the updates one by one. A lookup that hits a buffered line returns
+``apply(hints read, delta of the entry)`` whatever the entry's state, because the hint macros are
+written only when the entry is freed. A fill to a set and way cancels every buffered entry of
+it, read or not, and a flush cancels them all. Without the cancel, a held write of line X would
+land on line Y filled into the same way.
+
+Credits
+~~~~~~~
+
+Training holds one credit counter for each bank, starting at the buffer depth. Each update sent
+takes a credit. The bank owes one credit for each entry freed, each update merged and each entry
+cancelled, keeps the count of credits owed, and returns one credit per cycle on ``upd_credit``.
+A flush can cancel all 16 entries at one edge, and a single pulse per event would then lose 15
+credits. The bank's clock gate stays open until nothing is owed. For every bank, credits held by
+training, credits owed, credits and updates in flight and occupied entries always add up to the
+depth, so no update ever finds a full buffer.
+
+Training partition
+------------------
+
+Eight records arrive every cycle and are never stalled. Records retire in program order, and
+the records of one line come together, so a line is complete when a later record names another
+line. Records of one line are merged by the confidence rule into a 72-bit delta (a
+``{clear, count}`` pair for each op and predictor) in a line table. A line's entry is closed when
+a later record names another line, or when no record has named it for four cycles. The age-out
+only ends the youngest line, which is the one line that a later record has not yet closed, when
+retirement pauses.
+
+Closed entries wait for their bank's update lane, which carries one update per cycle. Eight
+records can name eight lines in one cycle, so one cycle can close up to eight entries, and the
+send stage needs another cycle to drain the first of them. Sixteen entries hold two such cycles
+with one aging line beside them. A closed entry that finds no credit is dropped, and so is a
+record that finds neither its line's entry nor a free one. Each drop adds one to
+``perf_drop_count``. Lookup throughput never depends on training.
+
+Top
+---
+
+The top holds the lookup input stage and bank selection in the north strip, the fill input
+stage and broadcast in the west column, the configuration registers, the pair registers at the
+ends of the spine, and the last OR and the ops queue in the east column. Training's update lanes
+and the banks' credit returns pass through one top register stage at the channel mouths.
+
+Ops queue
+~~~~~~~~~
+
+``lookup_ready`` follows the queue's free credits. A lookup takes a credit at its acceptance
+(edge 0). Its response enters the queue at edge 6 and can leave at edge 7 at the earliest. The
+dequeue is registered and returns the credit at edge 8, and ``lookup_ready`` is a register, so
+the credit serves a new lookup at edge 9 at the earliest. One line per cycle therefore needs nine
+credits, and the queue has nine entries of 494 bits (hit, set, way, count and six 80-bit ops).
+
+Reset
+~~~~~
+
+``lookup_ready`` and ``fill_ready`` are cleared straight from ``rst_n`` at its first low edge, and
+the logic behind them is reset from a copy of ``rst_n`` registered once in the top. Partitions
+register that copy once more at their inputs, so the top holds both ready signals low until two
+registered copies have ended. A transfer at the first reset edge is taken by logic that is not
+yet in reset and is discarded with the rest. Masking ready with ``rst_n`` itself would not fit:
+1,111 - 33 - 500 - 500 leaves 78 ps from port to port.
+
+Floorplan
+---------
+
+The four banks sit in a 2x2 array with a vertical spine between the columns. ``u_bank0``
+(north-west) is placed R0 with its ports on its east edge, ``u_bank1`` MY, ``u_bank2`` MX and
+``u_bank3`` R180, so that every bank's pin order is symmetric about the centre of the array (the
+hub) and bit *k* of each bank faces bit *k* of its neighbour across the spine. On each bank's
+port edge the inputs stand on the half nearer the hub and the outputs on the far half. The top
+ORs two facing responses in the spine. The north pair's result leaves the spine at its north end
+and the south pair's at its south end, and both run east in the strips to the east column. Fill
+and lookup reach the banks from the hub through the middle channel and the spine. The training
+partition lies south of the array with its ports on its north long edge. Every gap between two
+partitions is at most 12 um.
+
+Inside a bank the macros form a band of columns on the side away from the spine, with the logic
+between the band and the port edge. Two data macros each stack with a hint macro (84 and 42 um),
+and the third stacks with the tag (84 and 46.8 um), so a bank of about 135 um holds all six
+without rotating any. ``u_tag`` faces the main logic region, where the tag compare sits. The
+bank's wires cross the macros on M5 and M6, since the macros' views block only M1 to M4.
+
+Partitions route to M6 and have their supply pins on M6. The top routes to M7 and carries power
+on an M8 and M9 mesh.
+
+Utilization is standard-cell area (taps included, fill and decap excluded) plus macro area, over
+core area, as OpenROAD reports it.
+
+Clocks
+------
+
+The top's tree feeds its own registers and the five partition clock pins. In each partition the
+input stage is on the free clock, and one partition clock gate (an ICG cell behind a wrapper,
+test enable on ``scan_en``) opens from those input registers, the partition's own busy state and
+an asserted reset. No wake signal crosses a boundary, and a synchronous reset reaches every
+register, because a gate that stayed closed through a reset would leave an idle bank's valid bits
+set. Wide registers also have leaf enables, since the idle limit of 15% is not met by leaf
+enables alone. The gate's insertion delay shows in each partition's timing view, and the top
+balances partition clock pins against its own registers with it.
+
+The partition gate is a sequential change, so its proof follows "Sequential Equivalence Checking
+for Clock-Gated Circuits" (Savoj, Brayton, Een and Mishchenko), reduced to an unrolled
+combinational check that every gated register holds its value whenever the gate is closed, with
+reset left free.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - period, ``core_clk``
+     - 1,111 ps at SS, 0.63 V, 100 C; hold also at FF
+   * - period, ``scan_clk``
+     - 10 ns
+   * - uncertainty
+     - 33 ps setup, 5 ps hold
+   * - derate
+     - 5% early and late on cells and nets, 10% on the typical-only macro views
+   * - max transition
+     - 120 ps on data, 60 ps on clock paths
+   * - top inputs
+     - lookup 500 ps, fill 440 ps, retirement 610 ps, ``rst_n`` 500 ps
+   * - top outputs
+     - ops 550 ps, ``perf_drop_count`` 550 ps
+   * - shift mode
+     - every port 4 ns
+
+A partition's port budget is the part of the cycle that the top's register and wiring take
+outside it. Every bank input comes from a top register (lookup and fill input stages, the fill
+data stage, the update stage) across the spine, at most about 280 um with repeaters every
+140 um. The top's clock-to-output and that wire are held to 450 ps, which leaves the bank 628 ps
+after uncertainty to reach its input register. Every bank output is a register that feeds a
+top register, and the top's wire to it is held to 500 ps. Training's record inputs arrive
+straight from the top's ports, so their budget is the top's 610 ps plus 150 ps of top wiring.
+Its drop count goes straight to a top port with 550 ps outside, which leaves 100 ps for the top's
+wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ports
+     - budget
+   * - bank
+     - ``lookup_*``, ``fill_*``, ``cfg_*``, ``upd_*`` inputs, ``rst_n``
+     - 450 ps input delay
+   * - bank
+     - ``resp_*``, ``upd_credit``
+     - 500 ps output delay
+   * - training
+     - ``upd_record*``
+     - 760 ps input delay
+   * - training
+     - ``upd_credit``, ``cfg_*``, ``rst_n``
+     - 450 ps input delay
+   * - training
+     - ``upd_*`` outputs
+     - 500 ps output delay
+   * - training
+     - ``perf_drop_count``
+     - 650 ps output delay
+
+Power
+-----
+
+Idle means the clock running with no lookups, fills or retirements. Idle standard-cell power must
+be at most 15% of full load on the sustained workload, because the core keeps this cache clocked
+while fetch runs from its loop buffer. The partition gates close every bank and the training
+partition when idle, and the top's wide registers load only with a transfer.
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 2%
+to the top and 1% to each partition. Macro power for that analysis is 3 mW per 256x128 or 64x256
+macro and 1.5 mW per smaller one, so a bank's macros take 4 x 3 + 2 x 1.5 = 15 mW and the four
+banks 60 mW, about 95 mA at 0.63 V. The top's analysis must load every partition's supply pins
+with that partition's full power (macros plus its cells on the sustained workload), and the
+analysed total must equal the sum of all levels. A top analysed with its own cells alone would
+pass on a mesh that carries several times its current in silicon.
+
+Test
+----
+
+Every level has four scan chains. Top chain *i* runs through the top's own segment and then
+chain *i* of each partition in placement order. Scan flops have no asynchronous reset, which is
+one reason the reset is synchronous. The flow replaces flip-flops by scan flops after the
+floorplan and stitches the chains by location after a first global placement.
+
+Sizes
+-----
+
+The plan's estimates are 22,000 cells for each bank, 20,000 for training and 10,000 for the top's
+own logic, about 15,000 with the ops queue, 118,000 in all. The write buffer depth moves the
+bank's size most. The measured counts of each synthesis are recorded with the runs.
