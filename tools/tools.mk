@@ -1,0 +1,20 @@
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# place and route
+PNR_TOOL := laypnr
+PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# A name in the constraints that matches nothing is only a warning to the timer, so a stage
+# fails on these lines of its log.
+PNR_LOG_FAULTS := '\[WARNING STA-[0-9]+\] .* not found'
+
+# equivalence
+EQ_TOOL := eqcheck
+EQ_RUN_SCRIPT := tools/eqcheck.sh
+
+# simulation
+SIM_TOOL := poppy
+
+TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQ_TOOL) --version; $(SIM_TOOL) --version
