@@ -1,0 +1,3 @@
+foreach lib [concat $env(STD_LIBS) $env(MACRO_LIBS)] {
+  read_liberty $lib
+}
