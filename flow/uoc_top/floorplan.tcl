@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# partitions by name
+proc find_partition {block name} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "floorplan: no hardened partition $name"
+  }
+  return $inst
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[$master getLib] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+lassign [master_size [find_partition $block u_bank0]] bank_width bank_height
+lassign [master_size [find_partition $block u_train]] train_width train_height
+puts [format "floorplan: bank %.2f x %.2f um, training %.2f x %.2f um" \
+  $bank_width $bank_height $train_width $train_height]
+
+# channels and strips
+# The spine and the middle channel are just under 12 um (333 M3 tracks across the spine). The
+# strips hold the input stages, and the east column takes whatever width squares the die.
+set spine 11.988
+set middle_channel 11.976
+set train_gap 11.988
+set west_column 20.304
+set north_strip 20.0
+set south_margin 10.0
+set east_column_least 30.0
+
+# Pins of the north banks (R0, MY) fall on the top's M4 and M6 tracks when the bank's origin
+# is on a 0.192 um step. The south banks are mirrored in y, so their M4 pins land on tracks
+# through the middle channel's odd width and their M6 pins fall between tracks.
+set north_y [expr {$south_margin + $train_height + $train_gap + $bank_height + $middle_channel}]
+set north_y [expr {ceil($north_y / 0.192) * 0.192}]
+set south_y [expr {$north_y - $middle_channel - $bank_height}]
+set train_y [expr {$south_y - $train_gap - $train_height}]
+
+set west_x $west_column
+set east_x [expr {$west_x + $bank_width + $spine}]
+set spine_center [expr {$west_x + $bank_width + $spine / 2.0}]
+
+# The training pins are on M5, whose tracks repeat every 0.048 um, and rows every 0.054 um.
+set train_x [expr {round(($spine_center - $train_width / 2.0) / 0.432) * 0.432}]
+
+# square die
+set height [expr {$north_y + $bank_height + $north_strip}]
+set width [expr {$east_x + $bank_width + $east_column_least}]
+set side [expr {ceil(max($width, $height) / 2.16) * 2.16}]
+puts [format "floorplan: top die %.2f um square, east column %.2f um, north strip %.2f um" \
+  $side [expr {$side - $east_x - $bank_width}] [expr {$side - $north_y - $bank_height}]]
+
+initialize_floorplan -site $SITE -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side]
+source $TRACKS_TCL
+
+# The banks face each other across the spine. u_bank1 is mirrored about y, u_bank2 about x
+# and u_bank3 turned by 180, so every bank's inputs stand on the half of its edge nearer the
+# hub and bit k of each bank faces bit k of its neighbour.
+set placements [list \
+  u_bank0 [list $west_x $north_y R0] \
+  u_bank1 [list $east_x $north_y MY] \
+  u_bank2 [list $west_x $south_y MX] \
+  u_bank3 [list $east_x $south_y R180] \
+  u_train [list $train_x $train_y R0]]
+
+foreach {name place} $placements {
+  lassign $place x y orientation
+  set inst [find_partition $block $name]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  set_macro_halo -macro_name $name -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
+}
+
+# spine taps
+# The spine rows are shorter than the tap step puts taps in, and a cell in them would be out
+# of reach of any tap, so each spine row gets one tap at its middle.
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set spine_west [expr {round(($west_x + $bank_width) * $dbu)}]
+set spine_east [expr {round($east_x * $dbu)}]
+set spine_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $spine_west || [$box xMax] > $spine_east} {
+    continue
+  }
+  set site_width [[$row getSite] getWidth]
+  set sites [expr {([$box xMax] - [$box xMin]) / $site_width}]
+  set x [expr {[$box xMin] + ($sites / 2) * $site_width}]
+  set tap [odb::dbInst_create $block $tap_master "spine_tap_$spine_taps"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation $x [$box yMin]
+  $tap setPlacementStatus FIRM
+  incr spine_taps
+}
+if {$spine_taps == 0} {
+  error "floorplan: no spine rows found for taps"
+}
+puts "floorplan: $spine_taps taps in the spine rows"
+
+# pins
+proc ports_in_order {block patterns} {
+  set ordered {}
+  foreach pattern $patterns {
+    set group {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name] && [lsearch -exact $ordered $name] < 0} {
+        set index 0
+        regexp {\[(\d+)\]$} $name -> index
+        lappend group [list [regsub {\[\d+\]$} $name ""] $index $name]
+      }
+    }
+    foreach entry [lsort -index 1 -integer [lsort -index 0 $group]] {
+      lappend ordered [lindex $entry 2]
+    }
+  }
+  return $ordered
+}
+
+# Pins alternate between two layers of the edge's direction and spread evenly from one
+# position along the edge to another.
+proc place_edge_pins {names edge from to side} {
+  set layers {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+  set pair [expr {$edge in {north south} ? {M5 M7} : {M4 M6}}]
+  set step [expr {($to - $from) / [llength $names]}]
+  set i 0
+  foreach name $names {
+    set layer [lindex $pair [expr {$i % 2}]]
+    lassign [dict get $layers $layer] offset pitch width
+    set along [expr {$from + ($i + 0.5) * $step}]
+    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      north {place_pin -pin_name $name -layer $layer -location [list $along [expr {$side - 0.2}]] -pin_size [list $width 0.4]}
+      south {place_pin -pin_name $name -layer $layer -location [list $along 0.2] -pin_size [list $width 0.4]}
+      east {place_pin -pin_name $name -layer $layer -location [list [expr {$side - 0.2}] $along] -pin_size [list 0.4 $width]}
+      west {place_pin -pin_name $name -layer $layer -location [list 0.2 $along] -pin_size [list 0.4 $width]}
+    }
+    incr i
+  }
+  return [llength $names]
+}
+
+# Lookup, clock and reset enter on the north edge above the spine, fill on the west edge at
+# the middle channel, ops leave on the east edge and retirement enters below the training
+# partition.
+set north [ports_in_order $block {lookup_* clk rst_n}]
+set west [ports_in_order $block {fill_*}]
+set east [ports_in_order $block {ops_*}]
+set south [ports_in_order $block {retire_* perf_* scan_*}]
+
+set hub_y [expr {$north_y - $middle_channel / 2.0}]
+set placed 0
+incr placed [place_edge_pins $north north [expr {$spine_center - 20.0}] [expr {$spine_center + 20.0}] $side]
+incr placed [place_edge_pins $west west [expr {$hub_y - 60.0}] [expr {$hub_y + 60.0}] $side]
+incr placed [place_edge_pins $east east [expr {$hub_y - 80.0}] [expr {$hub_y + 80.0}] $side]
+incr placed [place_edge_pins $south south $train_x [expr {$train_x + $train_width}] $side]
+
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$placed != $signal_ports} {
+  error "floorplan: [expr {$signal_ports - $placed}] ports have no planned place"
+}
+puts "floorplan: pins north [llength $north], west [llength $west], east [llength $east], south [llength $south]"
