@@ -10,8 +10,8 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
   set settings_file $::env(CHECK_SETTINGS)
 }
 set block_lefs {}
-if {[info exists ::env(BLOCK_LEFS)]} {
-  set block_lefs $::env(BLOCK_LEFS)
+if {[info exists ::env(PARTITION_LEFS)]} {
+  set block_lefs $::env(PARTITION_LEFS)
 }
 
 # targets by level
