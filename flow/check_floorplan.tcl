@@ -337,8 +337,14 @@ proc signal_pins {inst direction} {
   return $found
 }
 
-proc next_in_chain {net index} {
+# The next chain element after a net is the one scan flop input, partition scan input or
+# scan output that the net reaches directly or through a few buffers and inverters, since the
+# same net also feeds the functional logic.
+proc next_in_chain {net index end_net depth} {
   set steps {}
+  if {$end_net ne "NULL" && [$net getName] eq [$end_net getName]} {
+    lappend steps [list end "" ""]
+  }
   foreach iterm [$net getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getIoType] ne "INPUT"} {
@@ -359,9 +365,12 @@ proc next_in_chain {net index} {
       lappend steps [list flop $inst [expr {[llength $outputs] == 1 ? [[lindex $outputs 0] getNet] : ""}]]
       continue
     }
-    if {[llength [signal_pins $inst INPUT]] == 1 && [llength [signal_pins $inst OUTPUT]] == 1 \
-        && ![$master isSequential]} {
-      lappend steps [list buffer $inst [[lindex [signal_pins $inst OUTPUT] 0] getNet]]
+    if {$depth < 4 && [llength [signal_pins $inst INPUT]] == 1 \
+        && [llength [signal_pins $inst OUTPUT]] == 1 && ![$master isSequential]} {
+      set out_net [[lindex [signal_pins $inst OUTPUT] 0] getNet]
+      if {$out_net ne "NULL"} {
+        set steps [concat $steps [next_in_chain $out_net $index $end_net [expr {$depth + 1}]]]
+      }
     }
   }
   return $steps
@@ -385,10 +394,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
       set result "breaks after $flops flops: an output is unconnected"
       break
     }
-    if {[$end getNet] ne "NULL" && [$net getName] eq [[$end getNet] getName]} {
-      break
-    }
-    set steps [next_in_chain $net $index]
+    set steps [next_in_chain $net $index [$end getNet] 0]
     if {[llength $steps] == 0} {
       set result "is missing after $flops flops: net [$net getName] reaches no scan flop and not scan_out\[$index\]"
       break
@@ -398,6 +404,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
       break
     }
     lassign [lindex $steps 0] kind inst net
+    if {$kind eq "end"} {
+      break
+    }
     if {[dict exists $on_chain [$inst getName]]} {
       set result "loops back at [$inst getName]"
       break

@@ -2,11 +2,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The taps that the next step adds take about 0.4% of the core, so they are counted in up front
-# to land the placed utilization on its target.
+# The utilization target holds for the placed layout. The scan swap takes larger flops and
+# placement adds buffers, which grew the training partition's cells by a quarter at its first
+# placement, so the bank's cells are sized for the same growth. The taps that the next step
+# adds take about 0.4% of the core.
 set utilization 0.53
+set growth 1.25
 set tap_share 0.004
-set core_area [expr {($CELL_AREA_UM2 + $MACRO_AREA_UM2) / ($utilization - $tap_share)}]
+set core_area [expr {($CELL_AREA_UM2 * $growth + $MACRO_AREA_UM2) / ($utilization - $tap_share)}]
 
 # The side is a whole number of 2.16 um steps (8 rows), so that rows and the M4 pin tracks
 # repeat exactly when the top mirrors the bank.

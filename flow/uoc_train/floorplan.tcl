@@ -1,10 +1,14 @@
 set block [ord::get_db_block]
 
 # outline
-# The taps that the next step adds take about 0.4% of the core, so they are counted in up front.
+# The utilization target holds for the placed layout. The scan swap takes larger flops and
+# placement adds buffers, which grew the cells by a quarter at the first placement of this
+# partition, so the outline is sized for that growth. The taps that the next step adds take
+# about 0.4% of the core.
 set utilization 0.56
+set growth 1.25
 set tap_share 0.004
-set core_area [expr {$CELL_AREA_UM2 / ($utilization - $tap_share)}]
+set core_area [expr {$CELL_AREA_UM2 * $growth / ($utilization - $tap_share)}]
 
 # The height is a whole number of row pairs and the width twice the height.
 set grid 0.54
