@@ -18,6 +18,10 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
+# The top places the partitions by the views of their placed layouts.
+PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
+PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_SS.lib)
+
 # DFFHQx4 has no scan twin, and the flops with a low-active clock, a set or clear, and the
 # latches have none that the scan swap uses, so synthesis and repair never pick them.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
@@ -28,7 +32,7 @@ FLOORPLAN_TCL ?= flow/$(LEVEL)/floorplan.tcl
 FLOW_DIR := flow
 
 export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
-export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES
+export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES PARTITION_LEFS PARTITION_LIBS
 
 # A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when
 # they change, so a stage is redone on a change of content and never on a date alone.
@@ -38,7 +42,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn scan place early eqcheck check_floorplan test versions clean FORCE
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn scan place views early eqcheck check_floorplan flow_faults test versions clean FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -56,8 +61,11 @@ $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.md5
 	$(SYNTH_RUN) > $(LEVEL_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/1_synth.log; exit 1; }
 
 # layout stages
-$(LEVEL_DIR)/2_floorplan.md5: $(LEVEL_DIR)/synth.v FORCE
-	$(call stamp,$(LEVEL_DIR)/synth.v $(SDC) $(FLOORPLAN_TCL) flow/common/floorplan.tcl flow/common/read_libraries.tcl flow/$(LEVEL)/settings.tcl,$(CELL_LEFS) $(MACRO_LEFS))
+$(LEVEL_DIR)/2_floorplan.md5: $(LEVEL_DIR)/synth.v $(PARTITION_LEFS) $(PARTITION_LIBS) FORCE
+	$(call stamp,$(LEVEL_DIR)/synth.v $(SDC) $(FLOORPLAN_TCL) flow/common/floorplan.tcl flow/common/read_libraries.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LEFS) $(PARTITION_LIBS),$(CELL_LEFS) $(MACRO_LEFS))
+
+$(PARTITION_LEFS) $(PARTITION_LIBS): FORCE
+	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
 
 $(LEVEL_DIR)/3_pdn.md5: $(LEVEL_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb flow/common/pdn.tcl flow/$(LEVEL)/settings.tcl)
@@ -73,6 +81,27 @@ $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	$(PNR_RUN) -log $(LEVEL_DIR)/logs/$*.log flow/common/$(word 2,$(subst _, ,$*)).tcl > /dev/null 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/logs/$*.log; exit 1; }
 	@! grep -E $(PNR_LOG_FAULTS) $(LEVEL_DIR)/logs/$*.log
+
+# Views of a placed partition for the top, one session a corner, since a session with both
+# corners gives the fast view the slow clock-to-output.
+VIEW_CORNERS := SS FF
+define view_run
+	VIEW_CORNER=$(1) VIEW_SDC=$(LEVEL_DIR)/views/view.sdc VIEW_LEF=$(if $(filter SS,$(1)),1,0) \
+	  VIEW_LIBS="$(foreach vt,$(VTS),$(call vt_libs,$(vt),$(1)))" \
+	  $(PNR_RUN) -log $(LEVEL_DIR)/logs/views_$(1).log flow/common/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LEVEL_DIR)/logs/views_$(1).log; exit 1; }
+
+endef
+
+views: $(LEVEL_DIR)/views/$(TOP).lef
+
+$(LEVEL_DIR)/views.md5: $(LEVEL_DIR)/5_place.odb FORCE
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) flow/common/views.tcl)
+
+$(LEVEL_DIR)/views/$(TOP).lef: $(LEVEL_DIR)/views.md5
+	@mkdir -p $(LEVEL_DIR)/views
+	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)))
 
 # equivalence of the placed netlist with the source
 REAL_LEVEL_DIR = $(realpath build)/$(LEVEL)
@@ -98,12 +127,23 @@ test:
 	$(MAKE) LEVEL=uoc_top synth
 	$(MAKE) early
 	$(MAKE) LEVEL=uoc_bank check_floorplan
+	$(MAKE) flow_faults
 
 # floorplan and scan targets on the placed level
 check_floorplan: $(LEVEL_DIR)/5_place.odb
 	CHECK_DEF=$(LEVEL_DIR)/5_place.def $(PNR_RUN) -log $(LEVEL_DIR)/logs/check_floorplan.log \
 	  flow/check_floorplan.tcl > /dev/null 2>&1 || { tail -30 $(LEVEL_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|ok|check_floorplan)' $(LEVEL_DIR)/logs/check_floorplan.log
+
+# The flow's own checks must fail on a name that matches nothing and on an unconstrained output.
+flow_faults:
+	@for case in unmatched unconstrained; do \
+	  if $(MAKE) -s LEVEL=uoc_train LEVEL_DIR=build/work_flow/fault_$$case \
+	      SDC=tests/cases/flow_train_$$case.sdc place > /dev/null 2>&1; then \
+	    echo "flow_faults: the $$case case passed the flow"; exit 1; \
+	  fi; \
+	  echo "flow_faults: the $$case case failed the flow as it must"; \
+	done
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -1,7 +1,7 @@
 source $env(FLOW_DIR)/common/read_libraries.tcl
 
 read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS)] {
+foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS) $env(PARTITION_LEFS)] {
   read_lef $lef
 }
 read_verilog $env(LEVEL_DIR)/synth.v

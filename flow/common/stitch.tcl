@@ -48,6 +48,17 @@ proc output_net {block inst} {
   return $net
 }
 
+# hardened partitions, by location
+set partitions {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master findMTerm "scan_in\[0\]"] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend partitions [list $inst $y $x]
+  }
+}
+set partitions [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $partitions]] {lindex $entry 0}]
+
 set per_chain [expr {int(ceil(double([llength $order]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $order [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
@@ -62,7 +73,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [output_net $block $inst]
   }
 
-  # The scan output leaves its tie net for the last flop of the chain.
+  # Partition chains follow the level's own segment, in placement order.
+  foreach partition $partitions {
+    set scan_in [$partition findITerm "scan_in\[$chain\]"]
+    if {[$scan_in getNet] ne "NULL"} {
+      $scan_in disconnect
+    }
+    $scan_in connect $net
+    set scan_out [$partition findITerm "scan_out\[$chain\]"]
+    set net [$scan_out getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$partition getName]_scan_out_$chain"]
+      $scan_out connect $net
+    }
+  }
+
+  # The scan output leaves its tie net for the end of the chain.
   set out [$block findBTerm "scan_out\[$chain\]"]
   if {$out eq "NULL"} {
     error "stitch: no port scan_out\[$chain\]"
@@ -79,5 +105,5 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   $out connect $net
-  puts "stitch: chain $chain has [llength $members] flops"
+  puts "stitch: chain $chain has [llength $members] flops and [llength $partitions] partitions"
 }
