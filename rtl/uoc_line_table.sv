@@ -1,0 +1,232 @@
+module uoc_line_table
+  import uoc_pkg::*;
+#(
+  parameter int LANES = 8,
+  parameter int BANKS = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic [LANES-1:0]                    leader,
+  input  logic [LANES-1:0][9:0]               key,
+  input  logic [LANES-1:0]                    newest,
+  input  logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta,
+  output logic [LANES-1:0]                    failed,
+  output logic [BANKS-1:0]                    send_valid,
+  output logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set,
+  output logic [BANKS-1:0][1:0]               send_way,
+  output logic [BANKS-1:0][DELTA_BITS-1:0]    send_delta,
+  output logic                                occupied
+);
+
+  localparam int ENTRIES = LINE_TABLE_DEPTH;
+
+  logic [ENTRIES-1:0]                 entry_valid;
+  logic [ENTRIES-1:0]                 entry_open;
+  logic [ENTRIES-1:0][9:0]            entry_key;
+  logic [ENTRIES-1:0][DELTA_BITS-1:0] entry_delta;
+  logic [ENTRIES-1:0][LANES-1:0]      select_q;
+  logic [ENTRIES-1:0]                 merge_q;
+  logic [ENTRIES-1:0]                 pending;
+  logic [2:0]                         age;
+  logic [BANKS-1:0][3:0]              pointer;
+
+  // An entry's key and state change at the edge that places the leaders, and its delta one edge
+  // later. It is not sent while that merge is pending, so an update always carries every record
+  // placed in it.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      pending[i] = select_q[i] != '0;
+    end
+  end
+
+  // send choice
+  // Closed entries are sent one per bank in round-robin order. The choice comes from registers
+  // alone, so it is settled early for the match below.
+  logic [BANKS-1:0][ENTRIES-1:0] candidate;
+  logic [BANKS-1:0][ENTRIES-1:0] grant;
+  logic [ENTRIES-1:0]            sending;
+
+  always_comb begin
+    logic [ENTRIES-1:0] upper;
+    logic [ENTRIES-1:0] pool;
+    sending = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        candidate[b][i] = entry_valid[i] && !entry_open[i] && !pending[i] && entry_key[i][3:2] == 2'(b);
+      end
+      upper = candidate[b] & ({ENTRIES{1'b1}} << pointer[b]);
+      pool = |upper ? upper : candidate[b];
+      grant[b] = pool & (~pool + 1'b1);
+      sending = sending | grant[b];
+      send_valid[b] = |candidate[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      send_set[b] = '0;
+      send_way[b] = '0;
+      send_delta[b] = '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (grant[b][i]) begin
+          send_set[b] = send_set[b] | entry_key[i][9:4];
+          send_way[b] = send_way[b] | entry_key[i][1:0];
+          send_delta[b] = send_delta[b] | entry_delta[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          if (grant[b][i]) begin
+            pointer[b] <= 4'(i + 1);
+          end
+        end
+      end
+    end
+  end
+
+  // match by line
+  // An entry that leaves at this edge takes no more records, so a leader of its line allocates
+  // a new entry instead. A line therefore has at most one entry, and its updates leave in
+  // program order.
+  logic [LANES-1:0][ENTRIES-1:0] hit;
+  logic [LANES-1:0]              allocating;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        hit[k][i] = leader[k] && entry_valid[i] && !sending[i] && entry_key[i] == key[k];
+      end
+      allocating[k] = leader[k] && hit[k] == '0;
+    end
+  end
+
+  // allocation
+  // The n-th allocating leader in lane order takes the n-th free entry, so every free entry is
+  // used before a record is dropped.
+  logic [ENTRIES-1:0]            free;
+  logic [ENTRIES-1:0][4:0]       free_rank;
+  logic [4:0]                    free_count;
+  logic [LANES-1:0][3:0]         lead_rank;
+  logic [LANES-1:0][ENTRIES-1:0] take;
+
+  always_comb begin
+    free = ~entry_valid;
+    free_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_rank[i] = free_count;
+      free_count = free_count + {4'b0000, free[i]};
+    end
+  end
+
+  always_comb begin
+    logic [3:0] count;
+    count = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lead_rank[k] = count;
+      count = count + {3'b000, allocating[k]};
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        take[k][i] = allocating[k] && free[i] && free_rank[i] == {1'b0, lead_rank[k]};
+      end
+      failed[k] = allocating[k] && {1'b0, lead_rank[k]} >= free_count;
+    end
+  end
+
+  // placement
+  logic [ENTRIES-1:0][LANES-1:0] select;
+  logic [ENTRIES-1:0]            merging;
+  logic [ENTRIES-1:0]            taken;
+  logic [ENTRIES-1:0]            newest_entry;
+  logic [ENTRIES-1:0][9:0]       taken_key;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      merging[i] = 1'b0;
+      taken[i] = 1'b0;
+      taken_key[i] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        select[i][k] = hit[k][i] || take[k][i];
+        merging[i] = merging[i] || hit[k][i];
+        taken[i] = taken[i] || take[k][i];
+        if (take[k][i]) begin
+          taken_key[i] = taken_key[i] | key[k];
+        end
+      end
+      newest_entry[i] = |(select[i] & newest);
+    end
+  end
+
+  // open entry and age
+  // Only the line of the newest record is open. It closes when a later record names another
+  // line, or after LINE_AGE_LIMIT cycles with no record at all.
+  logic any_lead;
+  logic expire;
+
+  assign any_lead = |leader;
+  assign expire = !any_lead && |entry_open && age == 3'(LINE_AGE_LIMIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_open <= '0;
+      select_q <= '0;
+      age <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~sending) | taken;
+      select_q <= select;
+      if (any_lead) begin
+        entry_open <= newest_entry;
+        age <= '0;
+      end else if (expire) begin
+        entry_open <= '0;
+        age <= '0;
+      end else if (|entry_open) begin
+        age <= age + 3'd1;
+      end
+    end
+  end
+
+  // delta merge, one edge after placement
+  logic [ENTRIES-1:0][DELTA_BITS-1:0] incoming_delta;
+  logic [ENTRIES-1:0][DELTA_BITS-1:0] base_delta;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      incoming_delta[i] = '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (select_q[i][k]) begin
+          incoming_delta[i] = incoming_delta[i] | lead_delta[k];
+        end
+      end
+      base_delta[i] = merge_q[i] ? entry_delta[i] : '0;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (taken[i]) begin
+        entry_key[i] <= taken_key[i];
+      end
+      if (select[i] != '0) begin
+        merge_q[i] <= merging[i];
+      end
+      if (select_q[i] != '0) begin
+        entry_delta[i] <= merge_delta(base_delta[i], incoming_delta[i]);
+      end
+    end
+  end
+
+  assign occupied = |entry_valid;
+
+endmodule

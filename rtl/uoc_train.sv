@@ -1,0 +1,199 @@
+module uoc_train
+  import uoc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [7:0]   upd_record_valid,
+  input  logic [127:0] upd_record,
+  output logic [3:0]   upd_valid,
+  output logic [23:0]  upd_set,
+  output logic [7:0]   upd_way,
+  output logic [287:0] upd_delta,
+  input  logic [3:0]   upd_credit,
+  input  logic         cfg_train_enable,
+  output logic [31:0]  perf_drop_count,
+  input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [3:0]   scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [3:0]   scan_out
+);
+
+  localparam int LANES = 8;
+  localparam int BANKS = 4;
+
+  assign scan_out = '0;
+
+  // input stage on the free clock
+  // Records are cut at this register while either reset copy is low. Together with the reset
+  // of everything behind it, records sampled at the top's port during reset and at the two
+  // edges after it are ignored and not counted.
+  logic                   rst_n_q;
+  logic [LANES-1:0]       record_valid_q;
+  logic [LANES-1:0][15:0] record_q;
+  logic                   enable_q;
+  logic [BANKS-1:0]       credit_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+    record_valid_q <= upd_record_valid & {LANES{rst_n && rst_n_q}};
+    enable_q <= cfg_train_enable;
+    credit_q <= upd_credit;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_record
+    always_ff @(posedge clk) begin
+      if (upd_record_valid[lane]) begin
+        record_q[lane] <= upd_record[16*lane+:16];
+      end
+    end
+  end
+
+  // partition clock gate
+  // The credit counters sit behind the gate, so a returned credit opens it for one edge.
+  logic gated_clk;
+  logic clock_enable;
+  logic busy;
+
+  assign clock_enable = !rst_n_q || |record_valid_q || |credit_q || busy;
+
+  uoc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(clock_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // stage 1: merge within the cycle and place in the table
+  logic [LANES-1:0]                    record_used;
+  logic [LANES-1:0][9:0]               record_key;
+  logic [LANES-1:0]                    leader;
+  logic [LANES-1:0]                    newest;
+  logic [LANES-1:0][3:0]               records;
+  logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta;
+  logic [LANES-1:0]                    failed;
+  logic [BANKS-1:0]                    send_valid;
+  logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set;
+  logic [BANKS-1:0][1:0]               send_way;
+  logic [BANKS-1:0][DELTA_BITS-1:0]    send_delta;
+  logic                                occupied;
+
+  assign record_used = record_valid_q & {LANES{enable_q}};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_key
+    assign record_key[lane] = record_q[lane][15:6];
+  end
+
+  uoc_train_merge #(
+    .LANES(LANES)
+  ) u_merge (
+    .clk(gated_clk),
+    .record_valid(record_used),
+    .record(record_q),
+    .leader(leader),
+    .newest(newest),
+    .records(records),
+    .lead_delta(lead_delta)
+  );
+
+  uoc_line_table #(
+    .LANES(LANES),
+    .BANKS(BANKS)
+  ) u_table (
+    .clk(gated_clk),
+    .rst_n(rst_n_q),
+    .leader(leader),
+    .key(record_key),
+    .newest(newest),
+    .lead_delta(lead_delta),
+    .failed(failed),
+    .send_valid(send_valid),
+    .send_set(send_set),
+    .send_way(send_way),
+    .send_delta(send_delta),
+    .occupied(occupied)
+  );
+
+  // credits and update lanes
+  // An entry chosen for its bank's lane leaves the table at that edge. It is sent when a credit
+  // is held or arrives in the same cycle, and is otherwise dropped and counted.
+  logic [BANKS-1:0][4:0] credits;
+  logic [BANKS-1:0]      credit_held;
+  logic [BANKS-1:0]      send;
+  logic [BANKS-1:0]      update_dropped;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign credit_held[b] = credits[b] != 5'd0 || credit_q[b];
+    assign send[b] = send_valid[b] && credit_held[b];
+    assign update_dropped[b] = send_valid[b] && !credit_held[b];
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n_q) begin
+        credits[b] <= 5'(WRITE_BUFFER_DEPTH);
+      end else begin
+        credits[b] <= credits[b] + {4'b0000, credit_q[b]} - {4'b0000, send[b]};
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (send[b]) begin
+        upd_set[6*b+:6] <= send_set[b];
+        upd_way[2*b+:2] <= send_way[b];
+        upd_delta[DELTA_BITS*b+:DELTA_BITS] <= send_delta[b];
+      end
+    end
+
+    credit_limit: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+        credits[b] <= 5'(WRITE_BUFFER_DEPTH));
+    credit_overflow: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+        !(credit_q[b] && !send[b] && credits[b] == 5'(WRITE_BUFFER_DEPTH)));
+    credit_underflow: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+        !(send[b] && !credit_q[b] && credits[b] == 5'd0));
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      upd_valid <= '0;
+    end else begin
+      upd_valid <= send;
+    end
+  end
+
+  // drop count
+  // Drops are summed one edge after they happen and added one edge later, to keep the table's
+  // allocation path and the 32-bit add in separate cycles.
+  logic [LANES-1:0][3:0] records_dropped;
+  logic [BANKS-1:0]      update_dropped_q;
+  logic [3:0]            drop_amount;
+  logic [3:0]            drop_amount_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      records_dropped <= '0;
+      update_dropped_q <= '0;
+      drop_amount_q <= '0;
+      perf_drop_count <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        records_dropped[k] <= failed[k] ? records[k] : 4'd0;
+      end
+      update_dropped_q <= update_dropped;
+      drop_amount_q <= drop_amount;
+      perf_drop_count <= perf_drop_count + {28'd0, drop_amount_q};
+    end
+  end
+
+  always_comb begin
+    drop_amount = '0;
+    for (int k = 0; k < LANES; k++) begin
+      drop_amount = drop_amount + records_dropped[k];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      drop_amount = drop_amount + {3'b000, update_dropped_q[b]};
+    end
+  end
+
+  assign busy = occupied || |upd_valid || |records_dropped || |update_dropped_q
+      || drop_amount_q != 4'd0;
+
+endmodule

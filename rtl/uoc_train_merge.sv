@@ -1,0 +1,116 @@
+module uoc_train_merge
+  import uoc_pkg::*;
+#(
+  parameter int LANES = 8
+) (
+  input  logic                                clk,
+  input  logic [LANES-1:0]                    record_valid,
+  input  logic [LANES-1:0][15:0]              record,
+  output logic [LANES-1:0]                    leader,
+  output logic [LANES-1:0]                    newest,
+  output logic [LANES-1:0][3:0]               records,
+  output logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta
+);
+
+  localparam int FIELDS = OPS_PER_LINE * PREDICTORS;
+
+  logic [LANES-1:0]             used;
+  logic [LANES-1:0][9:0]        key;
+  logic [LANES-1:0][2:0]        slot;
+  logic [LANES-1:0][1:0]        predictor;
+  logic [LANES-1:0]             outcome;
+  logic [LANES-1:0][FIELDS-1:0] field;
+  logic [LANES-1:0][LANES-1:0]  member;
+  logic [LANES-1:0]             last;
+  logic [LANES-1:0][DELTA_BITS-1:0] delta;
+
+  // record fields
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
+    assign key[lane] = record[lane][15:6];
+    assign slot[lane] = record[lane][5:3];
+    assign predictor[lane] = record[lane][2:1];
+    assign outcome[lane] = record[lane][0];
+    assign used[lane] = record_valid[lane] && slot[lane] < 3'(OPS_PER_LINE) && predictor[lane] < 2'(PREDICTORS);
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_field
+      assign field[lane][f] = slot[lane] == 3'(f / PREDICTORS) && predictor[lane] == 2'(f % PREDICTORS);
+    end
+  end
+
+  // lanes of one line
+  // member[k][j] marks the later lanes j that name the line of lane k, lane k included. Only a
+  // leader (the first lane of its line in the cycle) carries the merged delta onward.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      leader[k] = used[k];
+      for (int j = 0; j < LANES; j++) begin
+        member[k][j] = used[j] && (j == k || (j > k && key[j] == key[k]));
+        if (j < k && used[j] && key[j] == key[k]) begin
+          leader[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      last[j] = used[j];
+      for (int later = j + 1; later < LANES; later++) begin
+        if (used[later]) begin
+          last[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // merged pairs of each leader
+  // The fold over lanes is written flat: clear is any wrong outcome, and count is the number of
+  // correct outcomes with no wrong one after them, so the depth is an OR tree and a bit count.
+  always_comb begin
+    logic [LANES-1:0] hit;
+    logic [LANES-1:0] wrong;
+    logic [LANES-1:0] counted;
+    logic [3:0]       total;
+    for (int k = 0; k < LANES; k++) begin
+      for (int f = 0; f < FIELDS; f++) begin
+        for (int j = 0; j < LANES; j++) begin
+          hit[j] = member[k][j] && field[j][f];
+          wrong[j] = hit[j] && !outcome[j];
+        end
+        total = '0;
+        for (int j = 0; j < LANES; j++) begin
+          counted[j] = hit[j] && outcome[j];
+          for (int later = j + 1; later < LANES; later++) begin
+            if (wrong[later]) begin
+              counted[j] = 1'b0;
+            end
+          end
+          total = total + {3'b000, counted[j]};
+        end
+        delta[k][4*f+3] = |wrong;
+        delta[k][4*f+:3] = total[3] ? 3'd7 : total[2:0];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      records[k] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        records[k] = records[k] + {3'b000, member[k][j]};
+      end
+      newest[k] = |(member[k] & last);
+    end
+  end
+
+  // stage 1 register
+  // The table settles its keys at this edge and merges these deltas one edge later.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lead
+    always_ff @(posedge clk) begin
+      if (leader[lane]) begin
+        lead_delta[lane] <= delta[lane];
+      end
+    end
+  end
+
+endmodule
