@@ -75,11 +75,14 @@ module uoc_write_buffer
   end
 
   // cancels
-  logic [DEPTH-1:0] cancel;
-  logic             active_cancel;
+  logic [DEPTH-1:0]         cancel;
+  logic [BANK_SET_BITS-1:0] active_set;
+  logic [1:0]               active_way;
+  logic                     active_cancel;
 
+  // The active entry's own key is compared, to keep the tag compare's way off a wide OR.
   assign cancel = flush ? entry_valid : (fill ? fill_match : '0);
-  assign active_cancel = |(active & cancel);
+  assign active_cancel = flush || (fill && active_set == fill_set && fill_way[active_way]);
 
   // next entry to read, chosen a cycle ahead in round robin after the last one applied
   logic [DEPTH-1:0] candidates;
@@ -119,10 +122,14 @@ module uoc_write_buffer
 
   always_comb begin
     hint_address = '0;
+    active_set = '0;
+    active_way = '0;
     active_delta = '0;
     through_delta = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       hint_address |= address_source[entry] ? {entry_set[entry], entry_way[entry]} : '0;
+      active_set |= active[entry] ? entry_set[entry] : '0;
+      active_way |= active[entry] ? entry_way[entry] : '0;
       active_delta |= active[entry] ? entry_delta[entry] : '0;
       through_delta |= through_match[entry] ? entry_delta[entry] : '0;
     end
