@@ -55,7 +55,7 @@ module uoc_train
   logic clock_enable;
   logic busy;
 
-  assign clock_enable = !rst_n_q || |record_valid_q || |credit_q || busy;
+  assign clock_enable = !rst_n || !rst_n_q || |record_valid_q || |credit_q || busy;
 
   uoc_clock_gate u_clock_gate (
     .clk(clk),
@@ -161,7 +161,8 @@ module uoc_train
 
   // drop count
   // Drops are summed one edge after they happen and added one edge later, to keep the table's
-  // allocation path and the 32-bit add in separate cycles.
+  // allocation path and the 32-bit add in separate cycles. The count is a top port, so it clears
+  // from the incoming reset copy as well, one edge before the rest of the partition.
   logic [LANES-1:0][3:0] records_dropped;
   logic [BANKS-1:0]      update_dropped_q;
   logic [3:0]            drop_amount;
@@ -172,13 +173,19 @@ module uoc_train
       records_dropped <= '0;
       update_dropped_q <= '0;
       drop_amount_q <= '0;
-      perf_drop_count <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
         records_dropped[k] <= failed[k] ? records[k] : 4'd0;
       end
       update_dropped_q <= update_dropped;
       drop_amount_q <= drop_amount;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n || !rst_n_q) begin
+      perf_drop_count <= '0;
+    end else begin
       perf_drop_count <= perf_drop_count + {28'd0, drop_amount_q};
     end
   end
