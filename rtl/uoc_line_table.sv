@@ -6,16 +6,18 @@ module uoc_line_table
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic [LANES-1:0]                    leader,
-  input  logic [LANES-1:0][9:0]               key,
-  input  logic [LANES-1:0]                    newest,
+  input  logic                                record_any,
+  input  logic [LANES-1:0][9:0]               record_key,
+  input  logic [LANES-1:0]                    lead_valid,
+  input  logic [LANES-1:0][9:0]               lead_key,
+  input  logic [LANES-1:0]                    lead_newest,
   input  logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta,
   output logic [LANES-1:0]                    failed,
   output logic [BANKS-1:0]                    send_valid,
   output logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set,
   output logic [BANKS-1:0][1:0]               send_way,
   output logic [BANKS-1:0][DELTA_BITS-1:0]    send_delta,
-  output logic                                occupied
+  output logic                                busy
 );
 
   localparam int ENTRIES = LINE_TABLE_DEPTH;
@@ -27,8 +29,29 @@ module uoc_line_table
   logic [ENTRIES-1:0][LANES-1:0]      select_q;
   logic [ENTRIES-1:0]                 merge_q;
   logic [ENTRIES-1:0]                 pending;
+  logic [BANKS-1:0][ENTRIES-1:0]      pick_q;
   logic [2:0]                         age;
   logic [BANKS-1:0][3:0]              pointer;
+
+  // stage 1: key compare
+  // Records are compared with the table's keys one edge ahead of placement. A key written at
+  // that edge belongs to a leader of the batch ahead, so the records are compared with those
+  // leaders' keys too, and placement takes that result for the entries that batch placed.
+  logic [LANES-1:0][ENTRIES-1:0] entry_equal_q;
+  logic [LANES-1:0][LANES-1:0]   lead_equal_q;
+
+  always_ff @(posedge clk) begin
+    if (record_any) begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          entry_equal_q[k][i] <= record_key[k] == entry_key[i];
+        end
+        for (int m = 0; m < LANES; m++) begin
+          lead_equal_q[k][m] <= record_key[k] == lead_key[m];
+        end
+      end
+    end
+  end
 
   // An entry's key and state change at the edge that places the leaders, and its delta one edge
   // later. It is not sent while that merge is pending, so an update always carries every record
@@ -40,35 +63,44 @@ module uoc_line_table
   end
 
   // send choice
-  // Closed entries are sent one per bank in round-robin order. The choice comes from registers
-  // alone, so it is settled early for the match below.
+  // Each bank's next closed entry is picked one edge ahead, in round-robin order, and leaves at
+  // the next edge unless a merge became pending on it in between. Placement then sees only
+  // registered send bits.
   logic [BANKS-1:0][ENTRIES-1:0] candidate;
   logic [BANKS-1:0][ENTRIES-1:0] grant;
+  logic [ENTRIES-1:0]            picked;
   logic [ENTRIES-1:0]            sending;
+
+  always_comb begin
+    picked = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      picked = picked | pick_q[b];
+    end
+    sending = picked & ~pending;
+  end
 
   always_comb begin
     logic [ENTRIES-1:0] upper;
     logic [ENTRIES-1:0] pool;
-    sending = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        candidate[b][i] = entry_valid[i] && !entry_open[i] && !pending[i] && entry_key[i][3:2] == 2'(b);
+        candidate[b][i] = entry_valid[i] && !entry_open[i] && !pending[i] && !picked[i]
+            && entry_key[i][3:2] == 2'(b);
       end
       upper = candidate[b] & ({ENTRIES{1'b1}} << pointer[b]);
       pool = |upper ? upper : candidate[b];
       grant[b] = pool & (~pool + 1'b1);
-      sending = sending | grant[b];
-      send_valid[b] = |candidate[b];
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      send_valid[b] = |(pick_q[b] & ~pending);
       send_set[b] = '0;
       send_way[b] = '0;
       send_delta[b] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        if (grant[b][i]) begin
+        if (pick_q[b][i]) begin
           send_set[b] = send_set[b] | entry_key[i][9:4];
           send_way[b] = send_way[b] | entry_key[i][1:0];
           send_delta[b] = send_delta[b] | entry_delta[i];
@@ -79,8 +111,10 @@ module uoc_line_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pick_q <= '0;
       pointer <= '0;
     end else begin
+      pick_q <= grant;
       for (int b = 0; b < BANKS; b++) begin
         for (int i = 0; i < ENTRIES; i++) begin
           if (grant[b][i]) begin
@@ -91,7 +125,7 @@ module uoc_line_table
     end
   end
 
-  // match by line
+  // stage 2: match by line
   // An entry that leaves at this edge takes no more records, so a leader of its line allocates
   // a new entry instead. A line therefore has at most one entry, and its updates leave in
   // program order.
@@ -99,47 +133,62 @@ module uoc_line_table
   logic [LANES-1:0]              allocating;
 
   always_comb begin
+    logic same;
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        hit[k][i] = leader[k] && entry_valid[i] && !sending[i] && entry_key[i] == key[k];
+        same = pending[i] ? |(select_q[i] & lead_equal_q[k]) : entry_equal_q[k][i];
+        hit[k][i] = lead_valid[k] && entry_valid[i] && !sending[i] && same;
       end
-      allocating[k] = leader[k] && hit[k] == '0;
+      allocating[k] = lead_valid[k] && hit[k] == '0;
     end
   end
 
   // allocation
   // The n-th allocating leader in lane order takes the n-th free entry, so every free entry is
-  // used before a record is dropped.
+  // used before a record is dropped. The one-hot n-th free entries come from registers alone.
   logic [ENTRIES-1:0]            free;
-  logic [ENTRIES-1:0][4:0]       free_rank;
-  logic [4:0]                    free_count;
-  logic [LANES-1:0][3:0]         lead_rank;
+  logic [LANES-1:0][ENTRIES-1:0] nth_free;
+  logic [LANES-1:0]              short_of;
+  logic [LANES-1:0][LANES-1:0]   rank;
   logic [LANES-1:0][ENTRIES-1:0] take;
 
   always_comb begin
+    logic [4:0] count;
     free = ~entry_valid;
-    free_count = '0;
+    count = '0;
+    nth_free = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      free_rank[i] = free_count;
-      free_count = free_count + {4'b0000, free[i]};
+      for (int n = 0; n < LANES; n++) begin
+        nth_free[n][i] = free[i] && count == 5'(n);
+      end
+      count = count + {4'b0000, free[i]};
+    end
+    for (int n = 0; n < LANES; n++) begin
+      short_of[n] = count <= 5'(n);
     end
   end
 
   always_comb begin
-    logic [3:0] count;
-    count = '0;
+    logic [LANES-1:0] position;
+    position = {{(LANES - 1){1'b0}}, 1'b1};
     for (int k = 0; k < LANES; k++) begin
-      lead_rank[k] = count;
-      count = count + {3'b000, allocating[k]};
+      rank[k] = position;
+      if (allocating[k]) begin
+        position = position << 1;
+      end
     end
   end
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        take[k][i] = allocating[k] && free[i] && free_rank[i] == {1'b0, lead_rank[k]};
+        take[k][i] = 1'b0;
+        for (int n = 0; n < LANES; n++) begin
+          take[k][i] = take[k][i] || (rank[k][n] && nth_free[n][i]);
+        end
+        take[k][i] = take[k][i] && allocating[k];
       end
-      failed[k] = allocating[k] && {1'b0, lead_rank[k]} >= free_count;
+      failed[k] = allocating[k] && |(rank[k] & short_of);
     end
   end
 
@@ -160,10 +209,10 @@ module uoc_line_table
         merging[i] = merging[i] || hit[k][i];
         taken[i] = taken[i] || take[k][i];
         if (take[k][i]) begin
-          taken_key[i] = taken_key[i] | key[k];
+          taken_key[i] = taken_key[i] | lead_key[k];
         end
       end
-      newest_entry[i] = |(select[i] & newest);
+      newest_entry[i] = |(select[i] & lead_newest);
     end
   end
 
@@ -173,7 +222,7 @@ module uoc_line_table
   logic any_lead;
   logic expire;
 
-  assign any_lead = |leader;
+  assign any_lead = |lead_valid;
   assign expire = !any_lead && |entry_open && age == 3'(LINE_AGE_LIMIT - 1);
 
   always_ff @(posedge clk) begin
@@ -197,7 +246,7 @@ module uoc_line_table
     end
   end
 
-  // delta merge, one edge after placement
+  // stage 3: delta merge
   logic [ENTRIES-1:0][DELTA_BITS-1:0] incoming_delta;
   logic [ENTRIES-1:0][DELTA_BITS-1:0] base_delta;
 
@@ -221,12 +270,14 @@ module uoc_line_table
       if (select[i] != '0) begin
         merge_q[i] <= merging[i];
       end
-      if (select_q[i] != '0) begin
+      if (pending[i]) begin
         entry_delta[i] <= merge_delta(base_delta[i], incoming_delta[i]);
       end
     end
   end
 
-  assign occupied = |entry_valid;
+  // every state bit that can change with no input is in busy, so the partition gate closes
+  // only when the whole table holds
+  assign busy = |entry_valid || |entry_open || |select_q || |pick_q;
 
 endmodule

@@ -64,19 +64,20 @@ module uoc_train
     .gated_clk(gated_clk)
   );
 
-  // stage 1: merge within the cycle and place in the table
+  // merge within the cycle and place in the table
   logic [LANES-1:0]                    record_used;
   logic [LANES-1:0][9:0]               record_key;
-  logic [LANES-1:0]                    leader;
-  logic [LANES-1:0]                    newest;
-  logic [LANES-1:0][3:0]               records;
+  logic [LANES-1:0]                    lead_valid;
+  logic [LANES-1:0][9:0]               lead_key;
+  logic [LANES-1:0]                    lead_newest;
+  logic [LANES-1:0][3:0]               lead_records;
   logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta;
   logic [LANES-1:0]                    failed;
   logic [BANKS-1:0]                    send_valid;
   logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set;
   logic [BANKS-1:0][1:0]               send_way;
   logic [BANKS-1:0][DELTA_BITS-1:0]    send_delta;
-  logic                                occupied;
+  logic                                table_busy;
 
   assign record_used = record_valid_q & {LANES{enable_q}};
 
@@ -88,11 +89,13 @@ module uoc_train
     .LANES(LANES)
   ) u_merge (
     .clk(gated_clk),
+    .rst_n(rst_n_q),
     .record_valid(record_used),
     .record(record_q),
-    .leader(leader),
-    .newest(newest),
-    .records(records),
+    .lead_valid(lead_valid),
+    .lead_key(lead_key),
+    .lead_newest(lead_newest),
+    .lead_records(lead_records),
     .lead_delta(lead_delta)
   );
 
@@ -102,21 +105,23 @@ module uoc_train
   ) u_table (
     .clk(gated_clk),
     .rst_n(rst_n_q),
-    .leader(leader),
-    .key(record_key),
-    .newest(newest),
+    .record_any(|record_used),
+    .record_key(record_key),
+    .lead_valid(lead_valid),
+    .lead_key(lead_key),
+    .lead_newest(lead_newest),
     .lead_delta(lead_delta),
     .failed(failed),
     .send_valid(send_valid),
     .send_set(send_set),
     .send_way(send_way),
     .send_delta(send_delta),
-    .occupied(occupied)
+    .busy(table_busy)
   );
 
   // credits and update lanes
-  // An entry chosen for its bank's lane leaves the table at that edge. It is sent when a credit
-  // is held or arrives in the same cycle, and is otherwise dropped and counted.
+  // An entry that leaves the table on its bank's lane is sent when a credit is held or arrives
+  // in the same cycle, and is otherwise dropped and counted.
   logic [BANKS-1:0][4:0] credits;
   logic [BANKS-1:0]      credit_held;
   logic [BANKS-1:0]      send;
@@ -175,7 +180,7 @@ module uoc_train
       drop_amount_q <= '0;
     end else begin
       for (int k = 0; k < LANES; k++) begin
-        records_dropped[k] <= failed[k] ? records[k] : 4'd0;
+        records_dropped[k] <= failed[k] ? lead_records[k] : 4'd0;
       end
       update_dropped_q <= update_dropped;
       drop_amount_q <= drop_amount;
@@ -200,7 +205,7 @@ module uoc_train
     end
   end
 
-  assign busy = occupied || |upd_valid || |records_dropped || |update_dropped_q
+  assign busy = table_busy || |lead_valid || |upd_valid || |records_dropped || |update_dropped_q
       || drop_amount_q != 4'd0;
 
 endmodule

@@ -4,11 +4,13 @@ module uoc_train_merge
   parameter int LANES = 8
 ) (
   input  logic                                clk,
+  input  logic                                rst_n,
   input  logic [LANES-1:0]                    record_valid,
   input  logic [LANES-1:0][15:0]              record,
-  output logic [LANES-1:0]                    leader,
-  output logic [LANES-1:0]                    newest,
-  output logic [LANES-1:0][3:0]               records,
+  output logic [LANES-1:0]                    lead_valid,
+  output logic [LANES-1:0][9:0]               lead_key,
+  output logic [LANES-1:0]                    lead_newest,
+  output logic [LANES-1:0][3:0]               lead_records,
   output logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta
 );
 
@@ -18,18 +20,18 @@ module uoc_train_merge
   logic [LANES-1:0][9:0]        key;
   logic [LANES-1:0][2:0]        slot;
   logic [LANES-1:0][1:0]        predictor;
-  logic [LANES-1:0]             outcome;
   logic [LANES-1:0][FIELDS-1:0] field;
   logic [LANES-1:0][LANES-1:0]  member;
+  logic [LANES-1:0]             leader;
   logic [LANES-1:0]             last;
-  logic [LANES-1:0][DELTA_BITS-1:0] delta;
+  logic [LANES-1:0]             newest;
+  logic [LANES-1:0][3:0]        records;
 
   // record fields
   for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
     assign key[lane] = record[lane][15:6];
     assign slot[lane] = record[lane][5:3];
     assign predictor[lane] = record[lane][2:1];
-    assign outcome[lane] = record[lane][0];
     assign used[lane] = record_valid[lane] && slot[lane] < 3'(OPS_PER_LINE) && predictor[lane] < 2'(PREDICTORS);
 
     for (genvar f = 0; f < FIELDS; f++) begin : g_field
@@ -63,9 +65,49 @@ module uoc_train_merge
     end
   end
 
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      records[k] = '0;
+      for (int j = 0; j < LANES; j++) begin
+        records[k] = records[k] + {3'b000, member[k][j]};
+      end
+      newest[k] = |(member[k] & last);
+    end
+  end
+
+  // stage 1 register
+  logic [LANES-1:0][LANES-1:0]  member_q;
+  logic [LANES-1:0][FIELDS-1:0] field_q;
+  logic [LANES-1:0]             outcome_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_valid <= '0;
+    end else begin
+      lead_valid <= leader;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lead
+    always_ff @(posedge clk) begin
+      if (leader[lane]) begin
+        lead_key[lane] <= key[lane];
+        lead_newest[lane] <= newest[lane];
+        lead_records[lane] <= records[lane];
+        member_q[lane] <= member[lane];
+      end
+      if (used[lane]) begin
+        field_q[lane] <= field[lane];
+        outcome_q[lane] <= record[lane][0];
+      end
+    end
+  end
+
   // merged pairs of each leader
   // The fold over lanes is written flat: clear is any wrong outcome, and count is the number of
   // correct outcomes with no wrong one after them, so the depth is an OR tree and a bit count.
+  logic [LANES-1:0][DELTA_BITS-1:0] delta;
+
   always_comb begin
     logic [LANES-1:0] hit;
     logic [LANES-1:0] wrong;
@@ -74,12 +116,12 @@ module uoc_train_merge
     for (int k = 0; k < LANES; k++) begin
       for (int f = 0; f < FIELDS; f++) begin
         for (int j = 0; j < LANES; j++) begin
-          hit[j] = member[k][j] && field[j][f];
-          wrong[j] = hit[j] && !outcome[j];
+          hit[j] = member_q[k][j] && field_q[j][f];
+          wrong[j] = hit[j] && !outcome_q[j];
         end
         total = '0;
         for (int j = 0; j < LANES; j++) begin
-          counted[j] = hit[j] && outcome[j];
+          counted[j] = hit[j] && outcome_q[j];
           for (int later = j + 1; later < LANES; later++) begin
             if (wrong[later]) begin
               counted[j] = 1'b0;
@@ -93,21 +135,11 @@ module uoc_train_merge
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      records[k] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        records[k] = records[k] + {3'b000, member[k][j]};
-      end
-      newest[k] = |(member[k] & last);
-    end
-  end
-
-  // stage 1 register
-  // The table settles its keys at this edge and merges these deltas one edge later.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lead
+  // stage 2 register
+  // The table places the leaders at this edge and merges these deltas one edge later.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_delta
     always_ff @(posedge clk) begin
-      if (leader[lane]) begin
+      if (lead_valid[lane]) begin
         lead_delta[lane] <= delta[lane];
       end
     end
