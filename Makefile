@@ -109,11 +109,12 @@ eqcheck: $(LEVEL_DIR)/5_place.odb
 	NETLIST=$(LEVEL_DIR)/5_place_function.v $(PNR_RUN) -log $(LEVEL_DIR)/logs/netlist.log flow/common/netlist.tcl > /dev/null
 	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $(REAL_LEVEL_DIR)/eqcheck
 
-# constraints and taps on every level, placed where it has been placed
+# Constraints and taps on every level, on the placed DEF where the level has been placed. The
+# top is judged on its netlist, since its DEF needs the partitions' views.
 early:
 	@for level in $(LEVELS); do \
 	  design=build/$$level/5_place.def; \
-	  [ -f $$design ] || design=build/$$level/synth.v; \
+	  [ $$level != uoc_top ] && [ -f $$design ] || design=build/$$level/synth.v; \
 	  echo "early: $$level on $$design"; \
 	  signoff run signoff/$$level.toml --early $$design || exit 1; \
 	done
