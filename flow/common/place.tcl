@@ -33,6 +33,8 @@ write_def $env(LEVEL_DIR)/5_place.def
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $report_dir/5_place_paths.rpt
+report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -format end \
+  > $report_dir/5_place_endpoints.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/5_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_place_electrical.rpt
 report_design_area > $report_dir/5_place_area.rpt
