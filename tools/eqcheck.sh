@@ -6,6 +6,10 @@ set -euo pipefail
 netlist=$1
 folder=$2
 
+if [[ $folder != /* ]]; then
+  echo "eqcheck.sh: $folder is not an absolute path" >&2
+  exit 1
+fi
 rm -rf "$folder"
 mkdir -p "$folder/in/lib"
 cp "$netlist" "$folder/in/net.v"
