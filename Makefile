@@ -103,11 +103,10 @@ $(LEVEL_DIR)/views/$(TOP).lef: $(LEVEL_DIR)/views.md5
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)))
 
-# equivalence of the placed netlist with the source
-REAL_LEVEL_DIR = $(realpath build)/$(LEVEL)
+# equivalence of the placed netlist with the source, in the real path of the build folder
 eqcheck: $(LEVEL_DIR)/5_place.odb
 	NETLIST=$(LEVEL_DIR)/5_place_function.v $(PNR_RUN) -log $(LEVEL_DIR)/logs/netlist.log flow/common/netlist.tcl > /dev/null
-	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $(REAL_LEVEL_DIR)/eqcheck
+	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $$(realpath $(LEVEL_DIR))/eqcheck
 
 # Constraints and taps on every level, on the placed DEF where the level has been placed. The
 # top is judged on its netlist, since its DEF needs the partitions' views.
@@ -119,16 +118,25 @@ early:
 	  signoff run signoff/$$level.toml --early $$design || exit 1; \
 	done
 
-# what CI runs: the design's own checks, the bank through placement with its equivalence,
-# every level's constraints, and the floorplan targets
+# What CI runs. Every step runs even after a failure, so that one run shows all that fails,
+# and the target fails if any step did.
+TEST_STEPS := \
+  "signoff run signoff/uoc_top.toml --only lock,design,bench" \
+  "$(MAKE) LEVEL=uoc_bank place eqcheck" \
+  "$(MAKE) LEVEL=uoc_train synth" \
+  "$(MAKE) LEVEL=uoc_top synth" \
+  "$(MAKE) early" \
+  "$(MAKE) LEVEL=uoc_bank check_floorplan" \
+  "$(MAKE) flow_faults"
+
 test:
-	signoff run signoff/uoc_top.toml --only lock,design,bench
-	$(MAKE) LEVEL=uoc_bank place eqcheck
-	$(MAKE) LEVEL=uoc_train synth
-	$(MAKE) LEVEL=uoc_top synth
-	$(MAKE) early
-	$(MAKE) LEVEL=uoc_bank check_floorplan
-	$(MAKE) flow_faults
+	@failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "test: $$step"; \
+	  if ! $$step; then echo "test: FAILED $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "test: $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # floorplan and scan targets on the placed level
 check_floorplan: $(LEVEL_DIR)/5_place.odb
@@ -139,7 +147,7 @@ check_floorplan: $(LEVEL_DIR)/5_place.odb
 # The flow's own checks must fail on a name that matches nothing and on an unconstrained output.
 flow_faults:
 	@for case in unmatched unconstrained; do \
-	  if $(MAKE) -s LEVEL=uoc_train LEVEL_DIR=build/work_flow/fault_$$case \
+	  if $(MAKE) -s LEVEL=uoc_train LEVEL_DIR=build/faults/$$case \
 	      SDC=tests/cases/flow_train_$$case.sdc place > /dev/null 2>&1; then \
 	    echo "flow_faults: the $$case case passed the flow"; exit 1; \
 	  fi; \
