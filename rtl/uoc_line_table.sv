@@ -11,8 +11,9 @@ module uoc_line_table
   input  logic [LANES-1:0]                    lead_valid,
   input  logic [LANES-1:0][9:0]               lead_key,
   input  logic [LANES-1:0]                    lead_newest,
+  input  logic [LANES-1:0][LANES-1:0]         lead_member,
   input  logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta,
-  output logic [LANES-1:0]                    failed,
+  output logic [LANES-1:0]                    dropped,
   output logic [BANKS-1:0]                    send_valid,
   output logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set,
   output logic [BANKS-1:0][1:0]               send_way,
@@ -22,6 +23,17 @@ module uoc_line_table
 
   localparam int ENTRIES = LINE_TABLE_DEPTH;
 
+  function automatic int width_for(input int count);
+    int width;
+    width = 1;
+    while ((1 << width) < count) begin
+      width++;
+    end
+    return width;
+  endfunction
+
+  localparam int AGE_BITS = width_for(LINE_AGE_LIMIT);
+
   logic [ENTRIES-1:0]                 entry_valid;
   logic [ENTRIES-1:0]                 entry_open;
   logic [ENTRIES-1:0][9:0]            entry_key;
@@ -30,7 +42,7 @@ module uoc_line_table
   logic [ENTRIES-1:0]                 merge_q;
   logic [ENTRIES-1:0]                 pending;
   logic [BANKS-1:0][ENTRIES-1:0]      pick_q;
-  logic [2:0]                         age;
+  logic [AGE_BITS-1:0]                age;
   logic [BANKS-1:0][3:0]              pointer;
 
   // stage 1: key compare
@@ -151,6 +163,7 @@ module uoc_line_table
   logic [LANES-1:0]              short_of;
   logic [LANES-1:0][LANES-1:0]   rank;
   logic [LANES-1:0][ENTRIES-1:0] take;
+  logic [LANES-1:0]              failed;
 
   always_comb begin
     logic [4:0] count;
@@ -192,6 +205,16 @@ module uoc_line_table
     end
   end
 
+  // every record of a failed leader's line is dropped
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      dropped[j] = 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        dropped[j] = dropped[j] || (failed[k] && lead_member[k][j]);
+      end
+    end
+  end
+
   // placement
   logic [ENTRIES-1:0][LANES-1:0] select;
   logic [ENTRIES-1:0]            merging;
@@ -223,7 +246,7 @@ module uoc_line_table
   logic expire;
 
   assign any_lead = |lead_valid;
-  assign expire = !any_lead && |entry_open && age == 3'(LINE_AGE_LIMIT - 1);
+  assign expire = !any_lead && |entry_open && age == AGE_BITS'(LINE_AGE_LIMIT - 1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,7 +264,7 @@ module uoc_line_table
         entry_open <= '0;
         age <= '0;
       end else if (|entry_open) begin
-        age <= age + 3'd1;
+        age <= age + 1'b1;
       end
     end
   end

@@ -70,9 +70,9 @@ module uoc_train
   logic [LANES-1:0]                    lead_valid;
   logic [LANES-1:0][9:0]               lead_key;
   logic [LANES-1:0]                    lead_newest;
-  logic [LANES-1:0][3:0]               lead_records;
+  logic [LANES-1:0][LANES-1:0]         lead_member;
   logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta;
-  logic [LANES-1:0]                    failed;
+  logic [LANES-1:0]                    dropped;
   logic [BANKS-1:0]                    send_valid;
   logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set;
   logic [BANKS-1:0][1:0]               send_way;
@@ -95,7 +95,7 @@ module uoc_train
     .lead_valid(lead_valid),
     .lead_key(lead_key),
     .lead_newest(lead_newest),
-    .lead_records(lead_records),
+    .lead_member(lead_member),
     .lead_delta(lead_delta)
   );
 
@@ -110,8 +110,9 @@ module uoc_train
     .lead_valid(lead_valid),
     .lead_key(lead_key),
     .lead_newest(lead_newest),
+    .lead_member(lead_member),
     .lead_delta(lead_delta),
-    .failed(failed),
+    .dropped(dropped),
     .send_valid(send_valid),
     .send_set(send_set),
     .send_way(send_way),
@@ -168,7 +169,7 @@ module uoc_train
   // Drops are summed one edge after they happen and added one edge later, to keep the table's
   // allocation path and the 32-bit add in separate cycles. The count is a top port, so it clears
   // from the incoming reset copy as well, one edge before the rest of the partition.
-  logic [LANES-1:0][3:0] records_dropped;
+  logic [LANES-1:0]      records_dropped;
   logic [BANKS-1:0]      update_dropped_q;
   logic [3:0]            drop_amount;
   logic [3:0]            drop_amount_q;
@@ -179,9 +180,7 @@ module uoc_train
       update_dropped_q <= '0;
       drop_amount_q <= '0;
     end else begin
-      for (int k = 0; k < LANES; k++) begin
-        records_dropped[k] <= failed[k] ? lead_records[k] : 4'd0;
-      end
+      records_dropped <= dropped;
       update_dropped_q <= update_dropped;
       drop_amount_q <= drop_amount;
     end
@@ -197,8 +196,8 @@ module uoc_train
 
   always_comb begin
     drop_amount = '0;
-    for (int k = 0; k < LANES; k++) begin
-      drop_amount = drop_amount + records_dropped[k];
+    for (int j = 0; j < LANES; j++) begin
+      drop_amount = drop_amount + {3'b000, records_dropped[j]};
     end
     for (int b = 0; b < BANKS; b++) begin
       drop_amount = drop_amount + {3'b000, update_dropped_q[b]};

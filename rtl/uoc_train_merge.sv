@@ -10,7 +10,7 @@ module uoc_train_merge
   output logic [LANES-1:0]                    lead_valid,
   output logic [LANES-1:0][9:0]               lead_key,
   output logic [LANES-1:0]                    lead_newest,
-  output logic [LANES-1:0][3:0]               lead_records,
+  output logic [LANES-1:0][LANES-1:0]         lead_member,
   output logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta
 );
 
@@ -21,11 +21,8 @@ module uoc_train_merge
   logic [LANES-1:0][2:0]        slot;
   logic [LANES-1:0][1:0]        predictor;
   logic [LANES-1:0][FIELDS-1:0] field;
-  logic [LANES-1:0][LANES-1:0]  member;
   logic [LANES-1:0]             leader;
   logic [LANES-1:0]             last;
-  logic [LANES-1:0]             newest;
-  logic [LANES-1:0][3:0]        records;
 
   // record fields
   for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
@@ -40,14 +37,13 @@ module uoc_train_merge
   end
 
   // lanes of one line
-  // member[k][j] marks the later lanes j that name the line of lane k, lane k included. Only a
-  // leader (the first lane of its line in the cycle) carries the merged delta onward.
+  // A leader is the first lane of its line in the cycle, and only a leader carries the merged
+  // delta onward.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       leader[k] = used[k];
-      for (int j = 0; j < LANES; j++) begin
-        member[k][j] = used[j] && (j == k || (j > k && key[j] == key[k]));
-        if (j < k && used[j] && key[j] == key[k]) begin
+      for (int j = 0; j < k; j++) begin
+        if (used[j] && key[j] == key[k]) begin
           leader[k] = 1'b0;
         end
       end
@@ -65,20 +61,12 @@ module uoc_train_merge
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      records[k] = '0;
-      for (int j = 0; j < LANES; j++) begin
-        records[k] = records[k] + {3'b000, member[k][j]};
-      end
-      newest[k] = |(member[k] & last);
-    end
-  end
-
   // stage 1 register
-  logic [LANES-1:0][LANES-1:0]  member_q;
+  // lead_member[k][j] marks the lanes j of leader k's line. Only the later lanes are stored,
+  // because a leader always belongs to its own line and never to an earlier lane's.
   logic [LANES-1:0][FIELDS-1:0] field_q;
   logic [LANES-1:0]             outcome_q;
+  logic [LANES-1:0]             last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,19 +76,38 @@ module uoc_train_merge
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (|used) begin
+      last_q <= last;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lead
     always_ff @(posedge clk) begin
       if (leader[lane]) begin
         lead_key[lane] <= key[lane];
-        lead_newest[lane] <= newest[lane];
-        lead_records[lane] <= records[lane];
-        member_q[lane] <= member[lane];
       end
       if (used[lane]) begin
         field_q[lane] <= field[lane];
         outcome_q[lane] <= record[lane][0];
       end
     end
+
+    for (genvar later = 0; later < LANES; later++) begin : g_member
+      if (later > lane) begin : g_later
+        logic member_q;
+        always_ff @(posedge clk) begin
+          if (leader[lane]) begin
+            member_q <= used[later] && key[later] == key[lane];
+          end
+        end
+        assign lead_member[lane][later] = member_q;
+      end else begin : g_fixed
+        assign lead_member[lane][later] = later == lane;
+      end
+    end
+
+    assign lead_newest[lane] = |(lead_member[lane] & last_q);
   end
 
   // merged pairs of each leader
@@ -116,7 +123,7 @@ module uoc_train_merge
     for (int k = 0; k < LANES; k++) begin
       for (int f = 0; f < FIELDS; f++) begin
         for (int j = 0; j < LANES; j++) begin
-          hit[j] = member_q[k][j] && field_q[j][f];
+          hit[j] = lead_member[k][j] && field_q[j][f];
           wrong[j] = hit[j] && !outcome_q[j];
         end
         total = '0;
@@ -136,12 +143,25 @@ module uoc_train_merge
   end
 
   // stage 2 register
-  // The table places the leaders at this edge and merges these deltas one edge later.
+  // The table places the leaders at this edge and merges these deltas one edge later. A leader
+  // in lane k has at most LANES - k records, so its counts are stored only as wide as that.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_delta
+    localparam int COUNT_BITS = LANES - lane >= 4 ? 3 : LANES - lane >= 2 ? 2 : 1;
+
+    logic [FIELDS-1:0]                 clear_q;
+    logic [FIELDS-1:0][COUNT_BITS-1:0] count_q;
+
     always_ff @(posedge clk) begin
       if (lead_valid[lane]) begin
-        lead_delta[lane] <= delta[lane];
+        for (int f = 0; f < FIELDS; f++) begin
+          clear_q[f] <= delta[lane][4*f+3];
+          count_q[f] <= delta[lane][4*f+:COUNT_BITS];
+        end
       end
+    end
+
+    for (genvar f = 0; f < FIELDS; f++) begin : g_pair
+      assign lead_delta[lane][4*f+:4] = {clear_q[f], 3'(count_q[f])};
     end
   end
 
