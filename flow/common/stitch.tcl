@@ -48,7 +48,8 @@ proc output_net {block inst} {
   return $net
 }
 
-# hardened partitions, by location
+# Partitions join the chains from north to south, so that every chain ends at the partition
+# nearest the scan outputs on the top's south edge.
 set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
     lappend partitions [list $inst $y $x]
   }
 }
-set partitions [lmap entry [lsort -integer -index 2 [lsort -integer -index 1 $partitions]] {lindex $entry 0}]
+set partitions [lmap entry [lsort -integer -decreasing -index 1 [lsort -integer -index 2 $partitions]] {lindex $entry 0}]
 
 set per_chain [expr {int(ceil(double([llength $order]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
