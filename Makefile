@@ -78,9 +78,10 @@ $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
+	@rm -f $(LEVEL_DIR)/$*.odb $(LEVEL_DIR)/$*.def
 	$(PNR_RUN) -log $(LEVEL_DIR)/logs/$*.log flow/common/$(word 2,$(subst _, ,$*)).tcl > /dev/null 2>&1 \
-	  || { tail -20 $(LEVEL_DIR)/logs/$*.log; exit 1; }
-	@! grep -E $(PNR_LOG_FAULTS) $(LEVEL_DIR)/logs/$*.log
+	  || { tail -20 $(LEVEL_DIR)/logs/$*.log; rm -f $(LEVEL_DIR)/$*.def; exit 1; }
+	@! grep -E $(PNR_LOG_FAULTS) $(LEVEL_DIR)/logs/$*.log || { rm -f $(LEVEL_DIR)/$*.def; exit 1; }
 
 # Views of a placed partition for the top, one session a corner, since a session with both
 # corners gives the fast view the slow clock-to-output.
@@ -113,7 +114,7 @@ eqcheck: $(LEVEL_DIR)/5_place.odb
 early:
 	@for level in $(LEVELS); do \
 	  design=build/$$level/5_place.def; \
-	  [ $$level != uoc_top ] && [ -f $$design ] || design=build/$$level/synth.v; \
+	  [ $$level != uoc_top ] && [ -f build/$$level/5_place.odb ] || design=build/$$level/synth.v; \
 	  echo "early: $$level on $$design"; \
 	  signoff run signoff/$$level.toml --early $$design || exit 1; \
 	done
