@@ -98,8 +98,9 @@ foreach {name place} $placements {
 }
 
 # Every input port gets hold buffers at the fast corner (the memories need about 50 ps), so
-# half the density is kept free along the input half of the port edge.
-create_blockage -region [list [expr {$side - 5.4}] 0 $side [expr {$side / 2.0}]] -max_density 50
+# half the density is kept free along the input half of the port edge. The blockage stops
+# 1 um short of the edge, because one over the end-cap taps makes them illegal (DPL-0033).
+create_blockage -region [list [expr {$side - 6.4}] 0 [expr {$side - 1.0}] [expr {$side / 2.0}]] -max_density 50
 
 # pins
 # All ports stand on the east edge, which faces the spine. Inputs take the south half, which
