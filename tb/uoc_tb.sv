@@ -149,6 +149,8 @@ module uoc_tb;
   longint      release_edge;
   longint      reset_count;
   bit          check_release_ready;
+  bit          lookup_taken_now;
+  bit          fill_taken_now;
   bit          trace;
   bit          reset_on_lookup;
   bit          reset_on_fill;
@@ -194,6 +196,9 @@ module uoc_tb;
   longint      lookups_taken;
   longint      fills_taken;
   longint      discarded_lookups;
+  longint      exact_hits;
+  longint      loose_hits;
+  longint      misses;
 
   longint      last_record_edge [256][4];
   longint      last_fill_edge [256][4];
@@ -246,6 +251,8 @@ module uoc_tb;
   endfunction
 
   task automatic finish_run();
+    $display("%0d lookups: %0d misses, %0d hits with exact hints, %0d with loose confidences; %0d fills; %0d resets",
+             lookups_taken, misses, exact_hits, loose_hits, fills_taken, reset_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end
@@ -385,13 +392,19 @@ module uoc_tb;
     entry.first_observed = '0;
     set = entry.response.set;
     way = entry.response.way;
-    if (entry.response.hit) begin
-      if (!model.known[set][way] || at_edge - last_record_edge[set][way] <= TRAIN_WINDOW || lookup_probe >= 0) begin
-        // confidences are loose here: an update may or may not have reached the bank
-        for (int slot = 0; slot < 6; slot++) begin
-          if (slot < entry.response.count) begin
-            entry.mask.ops[80*slot+64 +: 9] = 9'd0;
-          end
+    if (!entry.response.hit) begin
+      misses++;
+    end
+    else if (model.known[set][way] && at_edge - last_record_edge[set][way] > TRAIN_WINDOW && lookup_probe < 0) begin
+      exact_hits++;
+    end
+    else begin
+      loose_hits++;
+
+      // confidences are loose while an update may or may not have reached the bank
+      for (int slot = 0; slot < 6; slot++) begin
+        if (slot < entry.response.count) begin
+          entry.mask.ops[80*slot+64 +: 9] = 9'd0;
         end
       end
     end
@@ -648,8 +661,6 @@ module uoc_tb;
 
   // the test thread acts at each falling edge, the engine a quarter cycle later
   event cycle_done;
-  bit   lookup_taken_now;
-  bit   fill_taken_now;
 
   initial begin
     #1ps;
@@ -896,10 +907,10 @@ module uoc_tb;
     int slot;
     int predictor;
 
-    // eight sets, two in each bank, six lines each
+    // eight sets, two in each bank, five lines each
     for (int group = 0; group < 8; group++) begin
       set = random_below(64) * 4 + group % 4;
-      for (int tag = 0; tag < 5; tag++) begin
+      for (int tag = 0; tag < 4; tag++) begin
         pool.push_back(line_addr(set, 40 * group + tag));
       end
       pool.push_back(pool[pool.size() - 1] ^ 48'h1);
@@ -907,11 +918,11 @@ module uoc_tb;
 
     ops_ready_percent = 75;
     lookup_gap_percent = 30;
-    reset_at = 1500 + random_below(2000);
+    reset_at = 2000 + random_below(4000);
     stall_left = 0;
     record_set = 0;
     record_way = 0;
-    for (int cycle = 0; cycle < 5000; cycle++) begin
+    for (int cycle = 0; cycle < 8000; cycle++) begin
       if (cycle == reset_at) begin
         rst_n = 1'b0;
         run(1 + random_below(3));
@@ -936,18 +947,18 @@ module uoc_tb;
       end
 
       // fills and configuration writes
-      if (fill_queue.size() == 0 && chance(12)) begin
-        choice = random_below(100);
-        if (choice < 72) begin
+      if (fill_queue.size() == 0 && chance(25)) begin
+        choice = random_below(200);
+        if (choice < 176) begin
           fill_line(pool[random_below(pool.size())], chance(90) ? 1 + random_below(6) : (chance(50) ? 0 : 7), random_ops());
         end
-        else if (choice < 82) begin
-          write_register(0, {27'd0, 3'(random_below(8)), chance(85), chance(88)});
+        else if (choice < 186) begin
+          write_register(0, {27'd0, 3'(random_below(8)), chance(85), chance(90)});
         end
-        else if (choice < 86) begin
+        else if (choice < 188) begin
           write_register(1, random_word());
         end
-        else if (choice < 93) begin
+        else if (choice < 195) begin
           write_register(2 + random_below(14), random_word());
         end
         else begin
@@ -968,9 +979,9 @@ module uoc_tb;
               record_way = random_below(4);
             end
           end
-          slot = chance(90) ? random_below(6) : 6 + random_below(2);
-          predictor = chance(90) ? random_below(3) : 3;
-          records[16*lane +: 16] = record_bits(record_set, record_way, slot, predictor, chance(80));
+          slot = chance(50) ? random_below(2) : (chance(80) ? random_below(6) : 6 + random_below(2));
+          predictor = chance(50) ? 0 : (chance(80) ? random_below(3) : 3);
+          records[16*lane +: 16] = record_bits(record_set, record_way, slot, predictor, chance(88));
           lanes[lane] = chance(60);
         end
         retire(lanes, records, 8'hff);
@@ -1184,6 +1195,27 @@ module uoc_tb;
     end
   endtask
 
+  // sixteen updates held by a busy bank 0 are taken and the seventeenth is dropped
+  task automatic check_credits(logic [47:0] busy, string where_text);
+    longint start;
+    fill_line(busy, 6, random_ops());
+    wait_quiet(2);
+    drops_predicted = 1;
+    start = perf_drop_count;
+    stream = {busy};
+    stream_index = 0;
+    stream_enable = 1;
+    run(12);
+    for (int key = 0; key < 17; key++) begin
+      retire(8'h01, {112'd0, record_bits(4 * (key + 1), 1, 5, 2, 1)}, key < 16 ? 8'h01 : 8'h00);
+    end
+    run(100);
+    expect_drops(start + 1, where_text);
+    stream_enable = 0;
+    wait_quiet(70);
+    drops_predicted = 0;
+  endtask
+
   task automatic test_reset();
     logic [47:0] lines[$];
     logic [47:0] busy;
@@ -1208,6 +1240,7 @@ module uoc_tb;
     end
     traffic(40, 4'b1111, lines);
     wait_quiet(4);
+    check_credits(lines[0], "credits after a reset in mid-traffic");
 
     // a lookup taken at the first reset edge gets no response
     foreach (lines[line]) begin
@@ -1227,6 +1260,7 @@ module uoc_tb;
     run(4);
     check_first_transfer("lookup", first_lookup_after_reset);
     wait_quiet(2);
+    check_credits(lines[0], "credits after a reset at a lookup transfer");
 
     // a configuration write taken at the first reset edge is discarded
     write_register(0, 32'h0);
@@ -1905,6 +1939,9 @@ module uoc_tb;
     lookups_taken = 0;
     fills_taken = 0;
     discarded_lookups = 0;
+    exact_hits = 0;
+    loose_hits = 0;
+    misses = 0;
     ctrl_write_edge = -1000000;
     prior_train_enable = 1;
     drops_predicted = 0;
