@@ -148,7 +148,6 @@ module uoc_tb;
   longint      first_reset_edge;
   longint      release_edge;
   longint      reset_count;
-  bit          check_release_ready;
   bit          lookup_taken_now;
   bit          fill_taken_now;
   bit          trace;
@@ -195,7 +194,6 @@ module uoc_tb;
   longint      responses_taken;
   longint      lookups_taken;
   longint      fills_taken;
-  longint      discarded_lookups;
   longint      exact_hits;
   longint      loose_hits;
   longint      misses;
@@ -211,7 +209,9 @@ module uoc_tb;
   int          probe_count;
 
 
-  // window of edges within which training may still deliver an update
+  // Confidences are compared only where the model can know them: the line's last record is more
+  // than TRAIN_WINDOW edges old, no fill of its way came within the window of a record, and the
+  // drop count has not moved since. Training latency, credits and drops are left free otherwise.
   localparam longint TRAIN_WINDOW = 64;
   localparam longint FILL_WINDOW = 16;
   localparam int QUEUE_DEPTH = 9;
@@ -491,7 +491,6 @@ module uoc_tb;
         in_reset = 1;
         first_reset_edge = at_edge;
         reset_count++;
-        discarded_lookups += expected.size() + (lookup_go ? 1 : 0);
       end
       expected.delete();
       model.reset();
@@ -579,7 +578,7 @@ module uoc_tb;
         fail($sformatf("perf_drop_count %0h during reset", perf_drop_count));
       end
     end
-    if (check_release_ready && release_edge >= 0 && edge_index == release_edge + 2 && !fill_valid
+    if (release_edge >= 0 && edge_index == release_edge + 2 && !fill_valid
         && lookup_ready !== 1'b1) begin
       fail("lookup_ready low in the first cycle it may be high after reset");
     end
@@ -809,10 +808,6 @@ module uoc_tb;
     return probe_result[id].ops[80*slot + 64 + 3*predictor +: 3];
   endfunction
 
-  task automatic set_reset(bit level);
-    rst_n = level;
-  endtask
-
   // sustained workload, then an idle window for power
   task automatic test_workload();
     logic [47:0] working[$];
@@ -918,6 +913,7 @@ module uoc_tb;
 
     ops_ready_percent = 75;
     lookup_gap_percent = 30;
+    fill_gap_percent = 30;
     reset_at = 2000 + random_below(4000);
     stall_left = 0;
     record_set = 0;
@@ -1909,7 +1905,6 @@ module uoc_tb;
     first_reset_edge = -1;
     release_edge = -1;
     reset_count = 0;
-    check_release_ready = 1;
     seen_lookup_ready = 0;
     seen_fill_ready = 0;
     seen_ops_valid = 0;
@@ -1938,7 +1933,6 @@ module uoc_tb;
     responses_taken = 0;
     lookups_taken = 0;
     fills_taken = 0;
-    discarded_lookups = 0;
     exact_hits = 0;
     loose_hits = 0;
     misses = 0;
