@@ -1330,6 +1330,21 @@ module uoc_tb;
     end
     wait_quiet(2);
 
+    // records at the two edges after reset are ignored, so sixteen later ones fit the line table
+    rst_n = 1'b0;
+    tick();
+    hold_reset(1);
+    drops_predicted = 1;
+    for (int edge_number = 0; edge_number < 4; edge_number++) begin
+      retire(8'hff, {record_bits(4 * (8 * edge_number + 8), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 7), 2, 0, 0, 1),
+                     record_bits(4 * (8 * edge_number + 6), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 5), 2, 0, 0, 1),
+                     record_bits(4 * (8 * edge_number + 4), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 3), 2, 0, 0, 1),
+                     record_bits(4 * (8 * edge_number + 2), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 1), 2, 0, 0, 1)}, 8'hff);
+    end
+    run(100);
+    expect_drops(0, "records at the two edges after reset");
+    drops_predicted = 0;
+
     // reset held long with only a lookup offered
     traffic(30, 4'b1111, lines);
     wait_quiet(0);
@@ -1858,6 +1873,25 @@ module uoc_tb;
     lookup(lines[2]);
     wait_quiet(2);
     expect_drops(drops_start, "records while training was disabled");
+
+    // training enable written with a record of its own line at every edge
+    for (int line = 0; line < 16; line++) begin
+      fill_line(line_addr(200 + line, 1200 + line), 6, random_ops());
+    end
+    wait_quiet(2);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int line = 0; line < 16; line++) begin
+        void'(where(line_addr(200 + line, 1200 + line), set, way));
+        retire_one(record_bits(set, way, line % 6, phase, 1));
+      end
+      run(4);
+      write_register(0, phase == 0 ? 32'h1d : 32'h1f);
+      wait_quiet(70);
+      for (int line = 0; line < 16; line++) begin
+        lookup(line_addr(200 + line, 1200 + line));
+      end
+      wait_quiet(2);
+    end
 
     // random runs of records over four lines in four banks
     for (int cycle = 0; cycle < 300; cycle++) begin
