@@ -564,6 +564,15 @@ module uoc_tb;
       fail("fill slot offered before fill_valid was seen");
     end
 
+    // waits that the slot rules bound
+    if (fill_valid && !fill_taken_now && fill_first_edge > fill_reset_mark && edge_index == fill_first_edge + 4) begin
+      fail("fill not taken within four cycles");
+    end
+    if (lookup_wait_limit > 0 && lookup_valid && !lookup_taken_now && lookup_first_edge > lookup_reset_mark
+        && edge_index == lookup_first_edge + lookup_wait_limit) begin
+      fail($sformatf("lookup not taken within %0d cycles", lookup_wait_limit));
+    end
+
     // reset timing
     if (in_reset || (release_edge >= 0 && edge_index <= release_edge + 1)) begin
       if (lookup_ready !== 1'b0 || fill_ready !== 1'b0) begin
