@@ -36,6 +36,7 @@ module uoc_top
   localparam int FILL_BITS = OPS_PER_LINE * OP_BITS;
 
   logic                          rst_n_q;
+  logic                          channel_rst_n;
   logic                          ports_open;
 
   logic                          fill_take;
@@ -90,6 +91,7 @@ module uoc_top
     .clk(clk),
     .rst_n(rst_n),
     .rst_n_q(rst_n_q),
+    .channel_rst_n(channel_rst_n),
     .ports_open(ports_open)
   );
 
@@ -275,7 +277,7 @@ module uoc_top
 
   uoc_top_update u_update (
     .clk(clk),
-    .rst_n(rst_n_q),
+    .rst_n(channel_rst_n),
     .train_valid(train_update_valid),
     .train_set(train_update_set),
     .train_way(train_update_way),

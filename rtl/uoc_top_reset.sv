@@ -2,6 +2,7 @@ module uoc_top_reset (
   input  logic clk,
   input  logic rst_n,
   output logic rst_n_q,
+  output logic channel_rst_n,
   output logic ports_open
 );
 
@@ -12,6 +13,10 @@ module uoc_top_reset (
     rst_n_q <= rst_n;
     rst_n_q2 <= rst_n_q;
   end
+
+  // A partition runs one edge longer into a reset than the top, so the registers between
+  // partitions cover both windows, and no credit or update sent before the reset lands after it.
+  assign channel_rst_n = rst_n_q & rst_n_q2;
 
   assign ports_open = rst_n & rst_n_q & rst_n_q2;
 
