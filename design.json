@@ -62,7 +62,9 @@
     "fakeram7_64x256",
     "fakeram_256x128",
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "uoc_bank",
+    "uoc_train"
   ],
   "platform": "asap7",
   "flow": {
