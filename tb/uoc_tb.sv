@@ -262,7 +262,7 @@ module uoc_tb;
     $finish;
   endtask
 
-  // clock and watchdog
+  // clock
   initial begin
     clk = 1'b0;
     forever begin
@@ -1381,6 +1381,9 @@ module uoc_tb;
     logic [47:0] bank0[$];
     logic [47:0] bank1[$];
     logic [47:0] table_lines[$];
+    logic [47:0] held[$];
+    logic [15:0] pending_records[$];
+    logic [7:0] valid_lanes;
     logic [127:0] records;
     logic [47:0] busy;
     int set;
@@ -1474,6 +1477,54 @@ module uoc_tb;
     foreach (bank0[line]) begin
       lookup(bank0[line]);
     end
+    wait_quiet(4);
+    drops_predicted = 0;
+
+    // fifteen held entries with counts of 4 to 7, read through, some cancelled by rewrites
+    write_register(1, 32'h0);
+    held.delete();
+    for (int line = 0; line < 15; line++) begin
+      held.push_back(line_addr(4 * (line + 1), 1500 + line));
+      fill_line(held[line], 6, random_ops());
+    end
+    fill_line(busy, 6, random_ops());
+    wait_quiet(4);
+    drops_start = perf_drop_count;
+    drops_predicted = 1;
+    stream = {busy};
+    foreach (held[line]) begin
+      stream.push_back(held[line]);
+    end
+    stream_index = 0;
+    stream_enable = 1;
+    run(12);
+    foreach (held[line]) begin
+      void'(where(held[line], set, way));
+      for (int field = 0; field < 18; field++) begin
+        for (int count = 0; count < 4 + (field + line) % 4; count++) begin
+          pending_records.push_back(record_bits(set, way, field / 3, field % 3, 1));
+        end
+      end
+      while (pending_records.size() > 0) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          records[16*lane +: 16] = pending_records.size() > 0 ? pending_records.pop_front() : 16'd0;
+          valid_lanes[lane] = records[16*lane +: 16] != 16'd0;
+        end
+        retire(valid_lanes, records, 8'hff);
+      end
+    end
+    run(300);
+    for (int line = 2; line < 15; line += 3) begin
+      fill_line(held[line], 6, random_ops());
+    end
+    run(100);
+    stream_enable = 0;
+    wait_quiet(70);
+    expect_drops(drops_start, "fifteen held entries");
+    foreach (held[line]) begin
+      lookup(held[line]);
+    end
+    lookup(busy);
     wait_quiet(4);
     drops_predicted = 0;
 
@@ -1682,7 +1733,8 @@ module uoc_tb;
     int first_probe;
     longint drops_start;
 
-    // four lines of two ops a cycle, one in each bank, in bursts
+    // Four lines of two ops a cycle, one in each bank, in bursts of six cycles, must drop nothing,
+    // because each bank's lane sends an update a cycle and sixteen credits cover a burst.
     for (int index = 0; index < 128; index++) begin
       lines.push_back(line_addr(index, 4000 + index));
       fill_line(lines[index], 2, random_ops());
@@ -1901,6 +1953,54 @@ module uoc_tb;
       end
       wait_quiet(2);
     end
+
+    // a wrong outcome alone in each lane, then a line change after each lane
+    void'(where(lines[3], set, way));
+    for (int lane = 0; lane < 8; lane++) begin
+      retire(8'hff, {8{record_bits(set, way, lane % 6, lane % 3, 1)}}, 8'hff);
+      retire_idle(6);
+      records = '0;
+      records[16*lane +: 16] = record_bits(set, way, lane % 6, lane % 3, 0);
+      retire(8'h01 << lane, records, 8'hff);
+      retire_idle(6);
+      retire_one(record_bits(set, way, (lane + 1) % 6, (lane + 2) % 3, 1));
+      wait_quiet(70);
+      lookup(lines[3]);
+      wait_quiet(2);
+    end
+    for (int lane = 0; lane < 7; lane++) begin
+      for (int slot = 0; slot < 8; slot++) begin
+        void'(where(slot <= lane ? lines[0] : lines[2], set, way));
+        records[16*slot +: 16] = record_bits(set, way, (slot + lane) % 6, slot % 3, slot != lane);
+      end
+      retire(8'hff, records, 8'hff);
+      retire_idle(6);
+      wait_quiet(70);
+      lookup(lines[0]);
+      lookup(lines[2]);
+      wait_quiet(2);
+    end
+
+    // one to eight new lines in a cycle, then eight more, within the sixteen table entries
+    for (int first = 1; first <= 8; first++) begin
+      for (int line = 0; line < 8; line++) begin
+        void'(where(line_addr(200 + line, 1200 + line), set, way));
+        records[16*line +: 16] = record_bits(set, way, first % 6, line % 3, 1);
+      end
+      retire(8'hff >> (8 - first), records, 8'hff);
+      for (int line = 0; line < 8; line++) begin
+        void'(where(line_addr(208 + line, 1208 + line), set, way));
+        records[16*line +: 16] = record_bits(set, way, (first + line) % 6, (first + 1) % 3, 1);
+      end
+      retire(8'hff, records, 8'hff);
+      retire_idle(12);
+    end
+    wait_quiet(70);
+    for (int line = 0; line < 16; line++) begin
+      lookup(line_addr(200 + line, 1200 + line));
+    end
+    wait_quiet(2);
+    expect_drops(drops_start, "table allocation");
 
     // random runs of records over four lines in four banks
     for (int cycle = 0; cycle < 300; cycle++) begin
