@@ -42,7 +42,8 @@ module uoc_top_lookup
   // ops credits
   assign credits_next = credits - CREDIT_BITS'(lookup_take) + CREDIT_BITS'(credit_return);
 
-  // credits_next is nonzero, with lookup_valid in the last gate
+  // credits_next is nonzero. A lookup is only taken with a credit in hand, so the late
+  // lookup_valid can enter in the last gate.
   assign credit_left = credits > CREDIT_BITS'(1) || credit_return || (!lookup_take && credits != '0);
 
   always_ff @(posedge clk) begin
