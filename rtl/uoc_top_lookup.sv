@@ -33,6 +33,8 @@ module uoc_top_lookup
   logic                   bubble;
   logic [CREDIT_BITS-1:0] credits;
   logic [CREDIT_BITS-1:0] credits_next;
+  logic [CREDIT_BITS-1:0] credits_less;
+  logic [CREDIT_BITS-1:0] credits_more;
   logic                   credit_left;
   logic [3:0]             bank_select;
 
@@ -40,7 +42,9 @@ module uoc_top_lookup
   assign fill_take = fill_valid & fill_ready;
 
   // ops credits
-  assign credits_next = credits - CREDIT_BITS'(lookup_take) + CREDIT_BITS'(credit_return);
+  assign credits_less = credits - 1'b1;
+  assign credits_more = credits + 1'b1;
+  assign credits_next = lookup_take == credit_return ? credits : lookup_take ? credits_less : credits_more;
 
   // credits_next is nonzero. A lookup is only taken with a credit in hand, so the late
   // lookup_valid can enter in the last gate.
