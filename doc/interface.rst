@@ -302,8 +302,10 @@ Write buffer and credits
 ------------------------
 
 Each bank has a write buffer of ``WRITE_BUFFER_DEPTH`` entries (16), keyed by bank set and way.
-The training partition sends at most one update per bank per cycle, and only while it holds a
-credit for that bank. It starts with ``WRITE_BUFFER_DEPTH`` credits for each bank. An update whose
+The training partition sends updates on two lanes, lane 0 shared by banks 0 and 1 and lane 1 by
+banks 2 and 3. An even bank can be sent an update at every other edge and an odd bank at the
+edges between, so a bank receives at most one update in two cycles. An update is sent only while
+training holds a credit for its bank. It starts with ``WRITE_BUFFER_DEPTH`` credits for each bank. An update whose
 set and way are already buffered merges into that entry by the confidence rule. Otherwise it
 takes a free entry. The bank applies one entry at a time, by a read of the two hint memories and a
 later write. Either access takes the hint port only in a cycle that no lookup or fill of the bank
@@ -499,19 +501,19 @@ Training
    * - ``upd_valid``
      - out
      - 4
-     - one update lane for each bank, registered
+     - an update for bank *b*, registered; banks 0 and 1 share lane 0, banks 2 and 3 lane 1
    * - ``upd_set``
      - out
-     - 24
-     - bank set of lane *b* at ``[6b+5:6b]``
+     - 12
+     - bank set on lane *l* at ``[6l+5:6l]``
    * - ``upd_way``
      - out
-     - 8
-     - way of lane *b* at ``[2b+1:2b]``
+     - 4
+     - way on lane *l* at ``[2l+1:2l]``
    * - ``upd_delta``
      - out
-     - 288
-     - delta of lane *b* at ``[72b+71:72b]``
+     - 144
+     - delta on lane *l* at ``[72l+71:72l]``
    * - ``upd_credit``
      - in
      - 4

@@ -182,9 +182,11 @@ a later record names another line, or when no record has named it for four cycle
 only ends the youngest line, which is the one line that a later record has not yet closed, when
 retirement pauses.
 
-Closed entries wait for their bank's update lane, which carries one update per cycle. Eight
-records can name eight lines in one cycle, so one cycle can close up to eight entries, and the
-send stage needs another cycle to drain the first of them. Sixteen entries hold two such cycles
+Closed entries wait for their bank's turn on an update lane. There are two lanes, one for each
+bank pair, and the two banks of a pair take alternate edges, so each bank can receive one update
+in two cycles. That matches the write buffer, which applies at most one entry in three cycles.
+Eight records can name eight lines in one cycle, so one cycle can close up to eight entries, and
+the send stage needs another cycle to drain the first of them. Sixteen entries hold two such cycles
 with one aging line beside them. A closed entry that finds no credit is dropped, and so is a
 record that finds neither its line's entry nor a free one. Each drop adds one to
 ``perf_drop_count``. Lookup throughput never depends on training.
@@ -229,6 +231,44 @@ and the south pair's at its south end, and both run east in the strips to the ea
 and lookup reach the banks from the hub through the middle channel and the spine. The training
 partition lies south of the array with its ports on its north long edge. Every gap between two
 partitions is at most 12 um.
+
+Channels and tracks
+~~~~~~~~~~~~~~~~~~~
+
+A cut across the 12 um spine offers 769 vertical tracks (333 on M3, 249 on M5, 187 on M7), and a
+cut across the 12 um middle channel 748 horizontal ones (311 on M2, 250 on M4, 187 on M6). The
+fill bus (384 data bits, 40 tag, 6 set, 3 count, 7 index) is shared by the two facing banks of a
+pair, and so is the pair's update lane (6 set, 2 way, 72 delta), since bit *k* of one bank faces
+bit *k* of the other. Each net is counted once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - nets crossing
+     - share
+   * - spine, north half, at the hub
+     - fill 440 and 2 valids, update lane 80 and 2 valids, flush, reset, scan enable, clock, 8 scan
+       inputs: 536
+     - 70%
+   * - spine, north end
+     - 486 ORed response bits, 2 credits, 8 scan outputs, 48 lookup: 544
+     - 71%
+   * - spine, south end
+     - 486 response bits, 2 credits, 8 scan outputs, 2 fill valids: 498
+     - 65%
+   * - middle channel, west half
+     - fill bus to the hub: 447
+     - 60%
+   * - middle channel, east half
+     - two update lanes and 4 valids from training: 164, with 4 credits back
+     - 23%
+
+With one update lane for each bank, as first planned, the north half of the spine carried 616
+nets (80%) at the hub, and lanes entering at the south end with the south pair's responses would
+have needed 822 (107%). The lanes therefore enter through the middle channel from the east, and
+each bank pair shares one. The spine's cuts are within about 70%, and the floorplan is judged by
+global-route congestion before any detailed route.
 
 Inside a bank the macros form a band of columns on the side away from the spine, with the logic
 between the band and the port edge. Two data macros each stack with a hint macro (84 and 42 um),

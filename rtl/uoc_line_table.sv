@@ -14,6 +14,7 @@ module uoc_line_table
   input  logic [LANES-1:0][LANES-1:0]         lead_member,
   input  logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta,
   output logic [LANES-1:0]                    dropped,
+  input  logic [BANKS-1:0]                    pick_enable,
   output logic [BANKS-1:0]                    send_valid,
   output logic [BANKS-1:0][BANK_SET_BITS-1:0] send_set,
   output logic [BANKS-1:0][1:0]               send_way,
@@ -96,8 +97,8 @@ module uoc_line_table
     logic [ENTRIES-1:0] pool;
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        candidate[b][i] = entry_valid[i] && !entry_open[i] && !pending[i] && !picked[i]
-            && entry_key[i][3:2] == 2'(b);
+        candidate[b][i] = pick_enable[b] && entry_valid[i] && !entry_open[i] && !pending[i]
+            && !picked[i] && entry_key[i][3:2] == 2'(b);
       end
       upper = candidate[b] & ({ENTRIES{1'b1}} << pointer[b]);
       pool = |upper ? upper : candidate[b];

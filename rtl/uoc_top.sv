@@ -74,14 +74,14 @@ module uoc_top
   logic [LINE_BITS-1:0]          entry_data;
 
   logic [3:0]                    train_update_valid;
-  logic [3:0][BANK_SET_BITS-1:0] train_update_set;
-  logic [3:0][1:0]               train_update_way;
-  logic [3:0][DELTA_BITS-1:0]    train_update_delta;
+  logic [1:0][BANK_SET_BITS-1:0] train_update_set;
+  logic [1:0][1:0]               train_update_way;
+  logic [1:0][DELTA_BITS-1:0]    train_update_delta;
   logic [3:0]                    train_credit;
   logic [3:0]                    bank_update_valid;
-  logic [3:0][BANK_SET_BITS-1:0] bank_update_set;
-  logic [3:0][1:0]               bank_update_way;
-  logic [3:0][DELTA_BITS-1:0]    bank_update_delta;
+  logic [1:0][BANK_SET_BITS-1:0] bank_update_set;
+  logic [1:0][1:0]               bank_update_way;
+  logic [1:0][DELTA_BITS-1:0]    bank_update_delta;
   logic [3:0]                    bank_credit;
 
   logic [4:0][3:0]               partition_scan_unused;
@@ -193,9 +193,9 @@ module uoc_top
     .fill_data(fill_bank_data),
     .cfg_flush(cfg_flush),
     .upd_valid(bank_update_valid[1]),
-    .upd_set(bank_update_set[1]),
-    .upd_way(bank_update_way[1]),
-    .upd_delta(bank_update_delta[1]),
+    .upd_set(bank_update_set[0]),
+    .upd_way(bank_update_way[0]),
+    .upd_delta(bank_update_delta[0]),
     .upd_credit(bank_credit[1]),
     .resp_hit(resp_hit[1]),
     .resp_way(resp_way[1]),
@@ -220,9 +220,9 @@ module uoc_top
     .fill_data(fill_bank_data),
     .cfg_flush(cfg_flush),
     .upd_valid(bank_update_valid[2]),
-    .upd_set(bank_update_set[2]),
-    .upd_way(bank_update_way[2]),
-    .upd_delta(bank_update_delta[2]),
+    .upd_set(bank_update_set[1]),
+    .upd_way(bank_update_way[1]),
+    .upd_delta(bank_update_delta[1]),
     .upd_credit(bank_credit[2]),
     .resp_hit(resp_hit[2]),
     .resp_way(resp_way[2]),
@@ -247,9 +247,9 @@ module uoc_top
     .fill_data(fill_bank_data),
     .cfg_flush(cfg_flush),
     .upd_valid(bank_update_valid[3]),
-    .upd_set(bank_update_set[3]),
-    .upd_way(bank_update_way[3]),
-    .upd_delta(bank_update_delta[3]),
+    .upd_set(bank_update_set[1]),
+    .upd_way(bank_update_way[1]),
+    .upd_delta(bank_update_delta[1]),
     .upd_credit(bank_credit[3]),
     .resp_hit(resp_hit[3]),
     .resp_way(resp_way[3]),

@@ -5,15 +5,15 @@ module uoc_top_update
   input  logic                          rst_n,
 
   input  logic [3:0]                    train_valid,
-  input  logic [3:0][BANK_SET_BITS-1:0] train_set,
-  input  logic [3:0][1:0]               train_way,
-  input  logic [3:0][DELTA_BITS-1:0]    train_delta,
+  input  logic [1:0][BANK_SET_BITS-1:0] train_set,
+  input  logic [1:0][1:0]               train_way,
+  input  logic [1:0][DELTA_BITS-1:0]    train_delta,
   output logic [3:0]                    train_credit,
 
   output logic [3:0]                    bank_valid,
-  output logic [3:0][BANK_SET_BITS-1:0] bank_set,
-  output logic [3:0][1:0]               bank_way,
-  output logic [3:0][DELTA_BITS-1:0]    bank_delta,
+  output logic [1:0][BANK_SET_BITS-1:0] bank_set,
+  output logic [1:0][1:0]               bank_way,
+  output logic [1:0][DELTA_BITS-1:0]    bank_delta,
   input  logic [3:0]                    bank_credit
 );
 
@@ -28,12 +28,13 @@ module uoc_top_update
     end
   end
 
+  // one lane for each bank pair
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (train_valid[bank]) begin
-        bank_set[bank] <= train_set[bank];
-        bank_way[bank] <= train_way[bank];
-        bank_delta[bank] <= train_delta[bank];
+    for (int lane = 0; lane < 2; lane++) begin
+      if (train_valid[2*lane] || train_valid[2*lane+1]) begin
+        bank_set[lane] <= train_set[lane];
+        bank_way[lane] <= train_way[lane];
+        bank_delta[lane] <= train_delta[lane];
       end
     end
   end

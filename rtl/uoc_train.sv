@@ -6,9 +6,9 @@ module uoc_train
   input  logic [7:0]   upd_record_valid,
   input  logic [127:0] upd_record,
   output logic [3:0]   upd_valid,
-  output logic [23:0]  upd_set,
-  output logic [7:0]   upd_way,
-  output logic [287:0] upd_delta,
+  output logic [11:0]  upd_set,
+  output logic [3:0]   upd_way,
+  output logic [143:0] upd_delta,
   input  logic [3:0]   upd_credit,
   input  logic         cfg_train_enable,
   output logic [31:0]  perf_drop_count,
@@ -99,6 +99,25 @@ module uoc_train
     .lead_delta(lead_delta)
   );
 
+  // lane phase
+  // Banks 0 and 1 share update lane 0, and banks 2 and 3 lane 1. An entry picked at one edge
+  // leaves at the next, so even banks pick when the phase is 1 and send at edges where it is 0.
+  logic             lane_phase;
+  logic [BANKS-1:0] pick_enable;
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n_q) begin
+      lane_phase <= 1'b0;
+    end
+    else begin
+      lane_phase <= !lane_phase;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_pick
+    assign pick_enable[b] = lane_phase != b[0];
+  end
+
   uoc_line_table #(
     .LANES(LANES),
     .BANKS(BANKS)
@@ -113,6 +132,7 @@ module uoc_train
     .lead_member(lead_member),
     .lead_delta(lead_delta),
     .dropped(dropped),
+    .pick_enable(pick_enable),
     .send_valid(send_valid),
     .send_set(send_set),
     .send_way(send_way),
@@ -141,20 +161,26 @@ module uoc_train
       end
     end
 
-    always_ff @(posedge gated_clk) begin
-      if (send[b]) begin
-        upd_set[6*b+:6] <= send_set[b];
-        upd_way[2*b+:2] <= send_way[b];
-        upd_delta[DELTA_BITS*b+:DELTA_BITS] <= send_delta[b];
-      end
-    end
-
     credit_limit: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
         credits[b] <= 5'(WRITE_BUFFER_DEPTH));
     credit_overflow: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
         !(credit_q[b] && !send[b] && credits[b] == 5'(WRITE_BUFFER_DEPTH)));
     credit_underflow: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
         !(send[b] && !credit_q[b] && credits[b] == 5'd0));
+  end
+
+  // shared lanes
+  for (genvar lane = 0; lane < BANKS / 2; lane++) begin : g_lane
+    always_ff @(posedge gated_clk) begin
+      if (send[2*lane] || send[2*lane+1]) begin
+        upd_set[6*lane+:6] <= send[2*lane] ? send_set[2*lane] : send_set[2*lane+1];
+        upd_way[2*lane+:2] <= send[2*lane] ? send_way[2*lane] : send_way[2*lane+1];
+        upd_delta[DELTA_BITS*lane+:DELTA_BITS] <= send[2*lane] ? send_delta[2*lane] : send_delta[2*lane+1];
+      end
+    end
+
+    lane_shared: assert property (@(posedge clk) disable iff (rst_n_q !== 1'b1)
+        !(send[2*lane] && send[2*lane+1]));
   end
 
   always_ff @(posedge gated_clk) begin
