@@ -1376,14 +1376,70 @@ module uoc_tb;
     wait_quiet(2);
   endtask
 
+  // fifteen entries with counts of 4 to 7 held under a lookup stream of their bank
+  task automatic held_entries(int bank, ref logic [47:0] held[$]);
+    logic [47:0] busy;
+    logic [15:0] pending_records[$];
+    logic [7:0] valid_lanes;
+    logic [127:0] records;
+    longint drops_start;
+    int set;
+    int way;
+    write_register(1, 32'h0);
+    held.delete();
+    busy = line_addr(bank, 900 + bank);
+    for (int line = 0; line < 15; line++) begin
+      held.push_back(line_addr(4 * (line + 1) + bank, 1500 + line));
+      fill_line(held[line], 6, random_ops());
+    end
+    fill_line(busy, 6, random_ops());
+    wait_quiet(4);
+    drops_start = perf_drop_count;
+    drops_predicted = 1;
+    stream = {busy};
+    foreach (held[line]) begin
+      stream.push_back(held[line]);
+    end
+    stream_index = 0;
+    stream_enable = 1;
+    run(12);
+    foreach (held[line]) begin
+      void'(where(held[line], set, way));
+      for (int field = 0; field < 18; field++) begin
+        for (int count = 0; count < 4 + (field + line + bank) % 4; count++) begin
+          pending_records.push_back(record_bits(set, way, field / 3, field % 3, 1));
+        end
+      end
+      while (pending_records.size() > 0) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          records[16*lane +: 16] = pending_records.size() > 0 ? pending_records.pop_front() : 16'd0;
+          valid_lanes[lane] = records[16*lane +: 16] != 16'd0;
+        end
+        retire(valid_lanes, records, 8'hff);
+      end
+    end
+    run(300);
+    for (int line = (bank + 2) % 3; line < 15; line += 3) begin
+      fill_line(held[line], 6, random_ops());
+    end
+    run(100);
+    stream_enable = 0;
+    wait_quiet(70);
+    expect_drops(drops_start, "fifteen held entries");
+    foreach (held[line]) begin
+      lookup(held[line]);
+    end
+    lookup(busy);
+    wait_quiet(4);
+    drops_predicted = 0;
+  endtask
+
   // write buffer and line table overflow against the drop count
   task automatic test_overflow();
     logic [47:0] bank0[$];
     logic [47:0] bank1[$];
     logic [47:0] table_lines[$];
     logic [47:0] held[$];
-    logic [15:0] pending_records[$];
-    logic [7:0] valid_lanes;
     logic [127:0] records;
     logic [47:0] busy;
     int set;
@@ -1480,52 +1536,50 @@ module uoc_tb;
     wait_quiet(4);
     drops_predicted = 0;
 
-    // fifteen held entries with counts of 4 to 7, read through, some cancelled by rewrites
-    write_register(1, 32'h0);
-    held.delete();
-    for (int line = 0; line < 15; line++) begin
-      held.push_back(line_addr(4 * (line + 1), 1500 + line));
-      fill_line(held[line], 6, random_ops());
+    // fifteen held entries in each bank, read through, some cancelled by rewrites
+    for (int bank = 0; bank < 4; bank++) begin
+      held_entries(bank, held);
     end
+    busy = line_addr(0, 900);
     fill_line(busy, 6, random_ops());
-    wait_quiet(4);
-    drops_start = perf_drop_count;
+    wait_quiet(2);
+
+    // records two cycles apart stay one update, twelve apart make two, seen with one credit left
     drops_predicted = 1;
     stream = {busy};
-    foreach (held[line]) begin
-      stream.push_back(held[line]);
-    end
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    foreach (held[line]) begin
-      void'(where(held[line], set, way));
-      for (int field = 0; field < 18; field++) begin
-        for (int count = 0; count < 4 + (field + line) % 4; count++) begin
-          pending_records.push_back(record_bits(set, way, field / 3, field % 3, 1));
-        end
-      end
-      while (pending_records.size() > 0) begin
-        for (int lane = 0; lane < 8; lane++) begin
-          records[16*lane +: 16] = pending_records.size() > 0 ? pending_records.pop_front() : 16'd0;
-          valid_lanes[lane] = records[16*lane +: 16] != 16'd0;
-        end
-        retire(valid_lanes, records, 8'hff);
-      end
+    for (int key = 0; key < 15; key++) begin
+      retire(8'h01, {112'd0, record_bits(4 * (key + 20), 3, 0, 0, 1)}, 8'h01);
     end
-    run(300);
-    for (int line = 2; line < 15; line += 3) begin
-      fill_line(held[line], 6, random_ops());
+    run(80);
+    drops_start = perf_drop_count;
+    for (int count = 0; count < 3; count++) begin
+      retire(8'h01, {112'd0, record_bits(4 * 50, 1, count, 0, 1)}, 8'h01);
+      retire_idle(2);
     end
-    run(100);
+    retire_idle(20);
+    for (int count = 0; count < 2; count++) begin
+      retire(8'h01, {112'd0, record_bits(4 * 51, 1, count, 1, 1)}, 8'h00);
+      retire_idle(12);
+    end
+    run(120);
+    expect_drops(drops_start + 2, "one merged update and two separate ones with one credit");
+
+    // with no credit left, records of one line over two cycles are one dropped update
+    for (int last = 0; last < 8; last++) begin
+      drops_start = perf_drop_count;
+      for (int lane = 0; lane < 8; lane++) begin
+        records[16*lane +: 16] = record_bits(4 * (52 + last), 1, lane % 6, lane / 6, 1);
+      end
+      retire(8'hff >> (7 - last), records, 8'h00);
+      retire(8'h01, {112'd0, record_bits(4 * (52 + last), 1, 5, 2, 1)}, 8'h00);
+      run(40);
+      expect_drops(drops_start + 1, $sformatf("records in lanes 0 to %0d and the next cycle, no credit", last));
+    end
     stream_enable = 0;
     wait_quiet(70);
-    expect_drops(drops_start, "fifteen held entries");
-    foreach (held[line]) begin
-      lookup(held[line]);
-    end
-    lookup(busy);
-    wait_quiet(4);
     drops_predicted = 0;
 
     // line table overflow: eight new lines a cycle, each named once
