@@ -1787,8 +1787,8 @@ module uoc_tb;
     int first_probe;
     longint drops_start;
 
-    // Four lines of two ops a cycle, one in each bank, in bursts of six cycles, must drop nothing,
-    // because each bank's lane sends an update a cycle and sixteen credits cover a burst.
+    // Four lines of two ops a cycle, one in each bank, in bursts of three cycles, must drop nothing,
+    // because twelve lines fit the sixteen table entries and three updates fit each bank's credits.
     for (int index = 0; index < 128; index++) begin
       lines.push_back(line_addr(index, 4000 + index));
       fill_line(lines[index], 2, random_ops());
@@ -1796,8 +1796,8 @@ module uoc_tb;
     wait_quiet(4);
     drops_predicted = 1;
     line = 0;
-    for (int burst = 0; burst < 8; burst++) begin
-      for (int cycle = 0; cycle < 6; cycle++) begin
+    for (int burst = 0; burst < 16; burst++) begin
+      for (int cycle = 0; cycle < 3; cycle++) begin
         for (int pair = 0; pair < 4; pair++) begin
           void'(where(lines[line % 128], set, way));
           records[32*pair +: 16] = record_bits(set, way, 0, random_below(3), chance(85));
