@@ -8,6 +8,34 @@ set_dont_use $env(DONT_USE)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set report_dir $env(LEVEL_DIR)/reports
 
+# unit regions
+# The floorplan names the registers of each region, and they are added here because the scan
+# swap made them anew. A pattern that matches no register fails the stage.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set members [odb::dbStringProperty_find $region members]
+  if {$members eq "NULL"} {
+    continue
+  }
+  foreach pattern [$members getValue] {
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        error "place: [$inst getName] matches two regions"
+      }
+      $region addInst $inst
+      incr matched
+    }
+    if {$matched == 0} {
+      error "place: region [$region getName] pattern $pattern matches nothing"
+    }
+  }
+  puts "place: region [$region getName] holds [llength [$region getRegionInsts]] cells"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1
 
@@ -18,6 +46,31 @@ source $env(FLOW_DIR)/common/stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# setup repair
+repair_timing -setup
+
+# The legalizer keeps every cell outside a region that is not its member, so the logic and
+# buffers that placement and repair put inside a region join it, rather than being moved out.
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        $region addInst $inst
+        break
+      }
+    }
+    if {[$inst getRegion] ne "NULL"} {
+      break
+    }
+  }
+}
 detailed_placement
 check_placement -verbose
 
