@@ -148,16 +148,20 @@ proc place_edge_pins {names edge from to side} {
 # Lookup, clock and reset enter on the north edge above the spine, fill on the west edge at
 # the middle channel, ops leave on the east edge and retirement enters below the training
 # partition.
-set north [ports_in_order $block {lookup_* clk rst_n}]
-set west [ports_in_order $block {fill_*}]
-set east [ports_in_order $block {ops_*}]
+# The handshake pins stand at the ends of the lookup and fill rows nearest the north-west
+# corner, where the slot control sits, since each ready register waits for both valids and for
+# rst_n, all late in the cycle. ops_ready stands in the middle of the ops row beside the head.
+set north [ports_in_order $block {lookup_valid lookup_ready rst_n lookup_* clk}]
+set west [ports_in_order $block {fill_type* fill_addr* fill_count* fill_data* fill_ready fill_valid}]
+set east [ports_in_order $block {ops_hit ops_set* ops_way* ops_count* ops_data*}]
+set east [linsert $east [expr {[llength $east] / 2}] ops_valid ops_ready]
 set south [ports_in_order $block {retire_* perf_* scan_*}]
 
 set hub_y [expr {$north_y - $middle_channel / 2.0}]
 set placed 0
 incr placed [place_edge_pins $north north [expr {$spine_center - 20.0}] [expr {$spine_center + 20.0}] $side]
 incr placed [place_edge_pins $west west [expr {$hub_y - 60.0}] [expr {$hub_y + 60.0}] $side]
-incr placed [place_edge_pins $east east [expr {$hub_y - 80.0}] [expr {$hub_y + 80.0}] $side]
+incr placed [place_edge_pins $east east [expr {$hub_y - 50.0}] [expr {$hub_y + 50.0}] $side]
 incr placed [place_edge_pins $south south $train_x [expr {$train_x + $train_width}] $side]
 
 set signal_ports 0
@@ -170,3 +174,45 @@ if {$placed != $signal_ports} {
   error "floorplan: [expr {$signal_ports - $placed}] ports have no planned place"
 }
 puts "floorplan: pins north [llength $north], west [llength $west], east [llength $east], south [llength $south]"
+
+# unit regions
+# A region keeps the registers that match its patterns inside its box, and other cells may
+# share it. The placement stage adds the registers by name, because the scan swap makes every
+# flop anew after this stage.
+proc unit_region {block name patterns box} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x1 y1 x2 y2
+  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  odb::dbStringProperty_create $region members $patterns
+  puts [format "floorplan: region %s %.1f %.1f %.1f %.1f" $name $x1 $y1 $x2 $y2]
+}
+
+set halo $macro_row_halo
+set bank_top [expr {$north_y + $bank_height}]
+set spine_west [expr {$west_x + $bank_width + $halo}]
+set spine_east [expr {$east_x - $halo}]
+set column_east [expr {$east_x + $bank_width + $halo}]
+set west_edge [expr {$west_x - $halo}]
+
+unit_region $block slot_control \
+  {u_lookup.lookup_ready* u_lookup.fill_ready* u_lookup.bubble* u_lookup.credits* u_reset.*} \
+  [list 0 [expr {$bank_top - 20.0}] $west_edge $side]
+unit_region $block lookup_stage {u_lookup.bank_* u_lookup.token_*} \
+  [list [expr {$spine_center - 50.0}] [expr {$bank_top + $halo}] $spine_west $side]
+unit_region $block fill_stage {u_fill.* u_config.*} \
+  [list 0 [expr {$hub_y - 60.0}] $west_edge [expr {$hub_y + 60.0}]]
+
+# The pair registers stand in the strips just off the ends of the spine, where their results
+# turn east, since the spine itself has no room left for them beside the bank inputs' repeaters.
+unit_region $block north_pair {u_steer.north_*} \
+  [list $spine_west [expr {$bank_top + $halo}] [expr {$spine_center + 90.0}] $side]
+set train_east [expr {$train_x + $train_width + $halo}]
+unit_region $block south_pair {u_steer.south_*} \
+  [list $train_east [expr {$south_y - 30.0}] [expr {$train_east + 80.0}] [expr {$south_y - $halo}]]
+unit_region $block ops_queue {u_ops_queue.* u_steer.stage_*} \
+  [list $column_east [expr {$hub_y - 55.0}] $side [expr {$hub_y + 55.0}]]
+unit_region $block update_channel {u_update.*} \
+  [list [expr {$spine_center - 30.0}] [expr {$train_y + $train_height + $halo}] \
+    [expr {$spine_center + 30.0}] [expr {$south_y - $halo}]]
