@@ -24,8 +24,12 @@ module uoc_top_steer
   localparam int STAGES = 5;
   localparam int OP_WIDTH = OP_BITS + HINT_BITS;
   localparam int DATA_BITS = OPS_PER_LINE * OP_WIDTH;
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = DATA_BITS / SLICES;
 
   logic [STAGES-1:0]     stage_valid;
+  logic [SLICES-1:0]     north_load;
+  logic [SLICES-1:0]     south_load;
   logic [7:0]            stage_set [STAGES];
   logic [PREDICTORS-1:0] stage_hint_enable [STAGES];
   logic                  north_hit;
@@ -61,20 +65,46 @@ module uoc_top_steer
     end
   end
 
+  // pair load copies, edge 4
+  // Each slice of a pair register loads from its own copy of the stage-4 valid, placed beside it,
+  // because one register driving both pairs had its enable cross the die.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      north_load <= '0;
+      south_load <= '0;
+    end else begin
+      north_load <= {SLICES{stage_valid[STAGES-3]}};
+      south_load <= {SLICES{stage_valid[STAGES-3]}};
+    end
+  end
+
   // pair registers at the ends of the spine, edge 5
   // Every bank drives zeros unless it returns a hit, so a pair is an OR.
   always_ff @(posedge clk) begin
-    if (stage_valid[STAGES-2]) begin
+    if (north_load[0]) begin
       north_hit <= resp_hit[0] | resp_hit[1];
       north_way <= resp_way[0] | resp_way[1];
       north_count <= resp_count[0] | resp_count[1];
-      north_data <= resp_data[0] | resp_data[1];
+    end
+    if (south_load[0]) begin
       south_hit <= resp_hit[2] | resp_hit[3];
       south_way <= resp_way[2] | resp_way[3];
       south_count <= resp_count[2] | resp_count[3];
-      south_data <= resp_data[2] | resp_data[3];
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (north_load[slice]) begin
+        north_data[SLICE_BITS*slice +: SLICE_BITS] <=
+            resp_data[0][SLICE_BITS*slice +: SLICE_BITS] | resp_data[1][SLICE_BITS*slice +: SLICE_BITS];
+      end
+      if (south_load[slice]) begin
+        south_data[SLICE_BITS*slice +: SLICE_BITS] <=
+            resp_data[2][SLICE_BITS*slice +: SLICE_BITS] | resp_data[3][SLICE_BITS*slice +: SLICE_BITS];
+      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   north_load == {SLICES{stage_valid[STAGES-2]}} && south_load == {SLICES{stage_valid[STAGES-2]}});
 
   // last OR and hint masks, written to the queue at edge 6
   assign entry_write = stage_valid[STAGES-1];
