@@ -313,6 +313,7 @@ module uoc_top
     .clk(clk),
     .rst_n(rst_n_q),
     .early_rst_n(rst_n),
+    .scan_en(scan_en),
     .write(entry_write),
     .entry({entry_hit, entry_set, entry_way, entry_count, entry_data}),
     .ops_valid(ops_valid),

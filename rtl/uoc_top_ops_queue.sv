@@ -6,6 +6,7 @@ module uoc_top_ops_queue
   input  logic             clk,
   input  logic             rst_n,
   input  logic             early_rst_n,
+  input  logic             scan_en,
 
   input  logic             write,
   input  logic [WIDTH-1:0] entry,
@@ -34,9 +35,16 @@ module uoc_top_ops_queue
   logic                    store_read;
   logic                    head_load;
   logic [WIDTH-1:0]        head_next;
+  logic                    head_clk;
+  logic                    write_if_ready;
+  logic                    write_if_waiting;
+  logic                    read_if_ready;
+  logic [POINTER_BITS-1:0] write_step;
+  logic [POINTER_BITS-1:0] read_step;
+  logic [COUNT_BITS-1:0]   stored_if_ready;
+  logic [COUNT_BITS-1:0]   stored_if_waiting;
 
   assign dequeue = ops_valid & ops_ready;
-  assign store_empty = stored == '0;
   assign head_free = !ops_valid | ops_ready;
   assign bypass = head_free & store_empty;
   assign store_write = write & !bypass;
@@ -53,13 +61,19 @@ module uoc_top_ops_queue
     end
   end
 
-  // The next head is chosen without ops_ready, which arrives late and only enables the load.
+  // The next head is chosen without ops_ready, which arrives late and only opens the head's
+  // clock gate. As a load enable it reached every bit of the head through a wide buffer tree.
   assign head_next = store_empty ? entry : store[read_pointer];
 
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= head_next;
-    end
+  uoc_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= head_next;
   end
 
   // ring
@@ -71,19 +85,32 @@ module uoc_top_ops_queue
     end
   end
 
+  // Pointers and count are worked out for both values of ops_ready, which then selects.
+  assign write_if_ready = write & !store_empty;
+  assign write_if_waiting = write & (ops_valid | !store_empty);
+  assign read_if_ready = ops_valid & !store_empty;
+  assign write_step = write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+  assign read_step = read_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+  assign stored_if_ready = stored + COUNT_BITS'(write_if_ready) - COUNT_BITS'(read_if_ready);
+  assign stored_if_waiting = stored + COUNT_BITS'(write_if_waiting);
+
+  // store_empty is a register of its own, because it selects the next head for every bit and a
+  // compare of the count in front of that fanout was the longest path of the queue.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
+      store_empty <= 1'b1;
     end else begin
-      if (store_write) begin
-        write_pointer <= write_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
+      store_empty <= ops_ready ? stored_if_ready == '0 : stored_if_waiting == '0;
+      if (ops_ready ? write_if_ready : write_if_waiting) begin
+        write_pointer <= write_step;
       end
-      if (store_read) begin
-        read_pointer <= read_pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      if (ops_ready && read_if_ready) begin
+        read_pointer <= read_step;
       end
-      stored <= stored + COUNT_BITS'(store_write) - COUNT_BITS'(store_read);
+      stored <= ops_ready ? stored_if_ready : stored_if_waiting;
     end
   end
 
@@ -96,6 +123,7 @@ module uoc_top_ops_queue
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n) store_empty == (stored == '0));
   assert property (@(posedge clk) disable iff (!early_rst_n || !rst_n)
                    !(store_write && stored == COUNT_BITS'(STORE_DEPTH) && !store_read));
 
