@@ -48,7 +48,36 @@ buffer_ports
 repair_design
 
 # setup repair
+# The nets from each chain's last element to its scan output are kept out of the repair,
+# because the floorplan check follows a chain through at most four buffers and the repair
+# once moved a scan output behind two more.
+set chain_ends {}
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    lappend chain_ends $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+foreach net $chain_ends {
+  $net setDoNotTouch 1
+}
 repair_timing -setup
+foreach net $chain_ends {
+  $net setDoNotTouch 0
+}
 
 # The legalizer keeps every cell outside a region that is not its member, so the logic and
 # buffers that placement and repair put inside a region join it, rather than being moved out.
