@@ -81,25 +81,37 @@ foreach net $chain_ends {
 
 # The legalizer keeps every cell outside a region that is not its member, so the logic and
 # buffers that placement and repair put inside a region join it, rather than being moved out.
-foreach inst [$block getInsts] {
-  if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach region [$block getRegions] {
-    foreach boundary [$region getBoundaries] {
-      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-        $region addInst $inst
+proc join_regions {block} {
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          $region addInst $inst
+          break
+        }
+      }
+      if {[$inst getRegion] ne "NULL"} {
         break
       }
     }
-    if {[$inst getRegion] ne "NULL"} {
-      break
-    }
   }
 }
+
+join_regions $block
+detailed_placement
+
+# Cells that legalization moved far can break slew limits, so the electrical repair runs again,
+# and a setup repair that rebuilds no logic takes back what its buffers cost.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+join_regions $block
 detailed_placement
 check_placement -verbose
 
