@@ -1431,6 +1431,19 @@ module uoc_tb;
     end
     lookup(busy);
     wait_quiet(4);
+
+    // cancelled entries gave their credits back, no more and no fewer
+    stream = {busy};
+    stream_index = 0;
+    stream_enable = 1;
+    run(12);
+    for (int key = 0; key < 17; key++) begin
+      retire(8'h01, {112'd0, record_bits(4 * (key + 20) + bank, 3, 0, 0, 1)}, key < 16 ? 8'h01 : 8'h00);
+    end
+    run(100);
+    expect_drops(drops_start + 1, "seventeen updates held after cancels");
+    stream_enable = 0;
+    wait_quiet(70);
     drops_predicted = 0;
   endtask
 
