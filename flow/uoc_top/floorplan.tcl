@@ -147,10 +147,9 @@ proc place_edge_pins {names edge from to side} {
 
 # Lookup, clock and reset enter on the north edge above the spine, fill on the west edge at
 # the middle channel, ops leave on the east edge and retirement enters below the training
-# partition.
-# The handshake pins stand at the ends of the lookup and fill rows nearest the north-west
-# corner, where the slot control sits, since each ready register waits for both valids and for
-# rst_n, all late in the cycle. ops_ready stands in the middle of the ops row beside the head.
+# partition. The handshake pins stand at the ends of the lookup and fill rows nearest the
+# north-west corner, where the slot control sits, because each ready register waits for both
+# valids and for rst_n, all late in the cycle. ops_ready stands in the middle of the ops row.
 set north [ports_in_order $block {lookup_valid lookup_ready rst_n lookup_* clk}]
 set west [ports_in_order $block {fill_type* fill_addr* fill_count* fill_data* fill_ready fill_valid}]
 set east [ports_in_order $block {ops_hit ops_set* ops_way* ops_count* ops_data*}]
