@@ -133,9 +133,20 @@ Results
      - 61,787
      - 29,809
      - 1
+   * - ``fresh``
+     - partition views rebuilt with this stage script (c0feb95)
+     - 84.5
+     - 0
+     - 34.0
+     - 63,028
+     - 31,125
+     - 0
 
 Cells include the 12,524 taps and exclude the five partitions. Hold is read at the slow corner
-only. The run ``fp4`` lost slack to legalization alone, since the repair's own estimate was
+only. The runs up to ``final`` used the partitions' views from before this change of the stage
+script. For ``fresh`` the bank and training partitions were placed again and their views
+rewritten, and its least slack is on ``u_lookup.credits[2]`` (84.5 ps) and training's record
+inputs (88.7 ps). The run ``fp4`` lost slack to legalization alone, since the repair's own estimate was
 +63 ps. The least slack of the run ``final`` is on training's record inputs:
 
 .. code-block:: text
