@@ -64,8 +64,12 @@ $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.md5
 $(LEVEL_DIR)/2_floorplan.md5: $(LEVEL_DIR)/synth.v $(PARTITION_LEFS) $(PARTITION_LIBS) FORCE
 	$(call stamp,$(LEVEL_DIR)/synth.v $(SDC) $(FLOORPLAN_TCL) flow/common/floorplan.tcl flow/common/read_libraries.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LEFS) $(PARTITION_LIBS),$(CELL_LEFS) $(MACRO_LEFS))
 
+# Every level setting is named again, because the top's own values reach the sub-make through
+# the environment and the command line.
 $(PARTITION_LEFS) $(PARTITION_LIBS): FORCE
-	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) views
+	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) LEVEL_DIR=build/$(word 2,$(subst /, ,$@)) \
+	  FLOORPLAN_TCL=flow/$(word 2,$(subst /, ,$@))/floorplan.tcl \
+	  SDC=constraints/$(word 2,$(subst /, ,$@)).func.sdc views
 
 $(LEVEL_DIR)/3_pdn.md5: $(LEVEL_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb flow/common/pdn.tcl flow/$(LEVEL)/settings.tcl)

@@ -338,8 +338,9 @@ proc signal_pins {inst direction} {
 }
 
 # The next chain element after a net is the one scan flop input, partition scan input or
-# scan output that the net reaches directly or through a few buffers and inverters, since the
-# same net also feeds the functional logic.
+# scan output that the net reaches directly or through buffers and inverters, since the same
+# net also feeds the functional logic. Repair puts up to seven buffers on a chain that crosses
+# the top, so the trace follows up to 32.
 proc next_in_chain {net index end_net depth} {
   set steps {}
   if {$end_net ne "NULL" && [$net getName] eq [$end_net getName]} {
@@ -365,7 +366,7 @@ proc next_in_chain {net index end_net depth} {
       lappend steps [list flop $inst [expr {[llength $outputs] == 1 ? [[lindex $outputs 0] getNet] : ""}]]
       continue
     }
-    if {$depth < 4 && [llength [signal_pins $inst INPUT]] == 1 \
+    if {$depth < 32 && [llength [signal_pins $inst INPUT]] == 1 \
         && [llength [signal_pins $inst OUTPUT]] == 1 && ![$master isSequential]} {
       set out_net [[lindex [signal_pins $inst OUTPUT] 0] getNet]
       if {$out_net ne "NULL"} {
@@ -407,11 +408,13 @@ for {set index 0} {$index < $chain_count} {incr index} {
     if {$kind eq "end"} {
       break
     }
-    if {[dict exists $on_chain [$inst getName]]} {
+    # A partition stands on every chain, once on each.
+    set key [expr {$kind eq "partition" ? "[$inst getName] $index" : [$inst getName]}]
+    if {[dict exists $on_chain $key]} {
       set result "loops back at [$inst getName]"
       break
     }
-    dict set on_chain [$inst getName] $index
+    dict set on_chain $key $index
     if {$kind eq "flop"} {
       incr flops
     } elseif {$kind eq "partition"} {
