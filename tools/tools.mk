@@ -18,3 +18,4 @@ EQ_RUN_SCRIPT := tools/eqcheck.sh
 SIM_TOOL := poppy
 
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQ_TOOL) --version; $(SIM_TOOL) --version
+TOOL_NAMES = $(SYNTH_TOOL) $(PNR_TOOL) $(EQ_TOOL) $(SIM_TOOL)
