@@ -43,7 +43,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place views early eqcheck check_floorplan flow_faults test versions clean FORCE
+.PHONY: all synth floorplan pdn scan place views early eqcheck check_floorplan flow_faults test versions tool-names clean FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -126,21 +126,22 @@ early:
 # What CI runs. Every step runs even after a failure, so that one run shows all that fails,
 # and the target fails if any step did.
 TEST_STEPS := \
-  "signoff run signoff/uoc_top.toml --only lock,design,bench" \
+  "signoff run signoff/uoc_top.toml --only lock,design,bench,mutants" \
   "$(MAKE) LEVEL=uoc_bank place eqcheck" \
   "$(MAKE) LEVEL=uoc_train synth" \
   "$(MAKE) LEVEL=uoc_top synth" \
   "$(MAKE) early" \
   "$(MAKE) LEVEL=uoc_bank check_floorplan" \
+  "sh tests/cases/floorplan/run_cases.sh" \
   "$(MAKE) flow_faults"
 
 test:
-	@failed=0; \
+	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
 	  echo "test: $$step"; \
-	  if ! $$step; then echo "test: FAILED $$step"; failed=$$((failed + 1)); fi; \
+	  if $$step; then passed=$$((passed + 1)); else echo "test: FAILED $$step"; failed=$$((failed + 1)); fi; \
 	done; \
-	echo "test: $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # floorplan and scan targets on the placed level
@@ -161,6 +162,9 @@ flow_faults:
 
 versions:
 	@$(TOOL_VERSIONS)
+
+tool-names:
+	@echo $(TOOL_NAMES)
 
 clean:
 	rm -rf $(LEVEL_DIR)
