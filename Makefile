@@ -43,7 +43,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place views early eqcheck check_floorplan flow_faults test versions tool-names clean FORCE
+.PHONY: all synth floorplan pdn scan place views early eqcheck check_floorplan flow_faults test versions tool-names picture clean FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -159,6 +159,15 @@ flow_faults:
 	  fi; \
 	  echo "flow_faults: the $$case case failed the flow as it must"; \
 	done
+
+# layout picture of a stage, drawn by the open timer's viewer without a display
+PICTURE_STAGE ?= 5_place
+PICTURE_RESOLUTION ?= 0.5
+picture: $(LEVEL_DIR)/$(PICTURE_STAGE).def
+	@mkdir -p runs
+	PICTURE_DEF=$< PICTURE_PNG=runs/$(LEVEL)_$(PICTURE_STAGE).png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1 \
+	  || { tail -5 $(LEVEL_DIR)/logs/picture.log; exit 1; }
 
 versions:
 	@$(TOOL_VERSIONS)
