@@ -113,12 +113,12 @@ eqcheck: $(LEVEL_DIR)/5_place.odb
 	NETLIST=$(LEVEL_DIR)/5_place_function.v $(PNR_RUN) -log $(LEVEL_DIR)/logs/netlist.log flow/common/netlist.tcl > /dev/null
 	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $$(realpath $(LEVEL_DIR))/eqcheck
 
-# Constraints and taps on every level, on the placed DEF where the level has been placed. The
-# top is judged on its netlist, since its DEF needs the partitions' views.
+# Constraints and taps on every level, on the placed DEF where the level has been placed, else
+# on its netlist.
 early:
 	@for level in $(LEVELS); do \
 	  design=build/$$level/5_place.def; \
-	  [ $$level != uoc_top ] && [ -f build/$$level/5_place.odb ] || design=build/$$level/synth.v; \
+	  [ -f build/$$level/5_place.odb ] || design=build/$$level/synth.v; \
 	  echo "early: $$level on $$design"; \
 	  signoff run signoff/$$level.toml --early $$design || exit 1; \
 	done
@@ -128,10 +128,11 @@ early:
 TEST_STEPS := \
   "signoff run signoff/uoc_top.toml --only lock,design,bench,mutants" \
   "$(MAKE) LEVEL=uoc_bank place eqcheck" \
-  "$(MAKE) LEVEL=uoc_train synth" \
-  "$(MAKE) LEVEL=uoc_top synth" \
+  "$(MAKE) LEVEL=uoc_top place" \
   "$(MAKE) early" \
   "$(MAKE) LEVEL=uoc_bank check_floorplan" \
+  "$(MAKE) LEVEL=uoc_train check_floorplan" \
+  "$(MAKE) LEVEL=uoc_top check_floorplan" \
   "sh tests/cases/floorplan/run_cases.sh" \
   "$(MAKE) flow_faults"
 
