@@ -13,6 +13,7 @@ vt_libs = $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_$(2)_nldm_220123.lib \
   $(foreach group,AO OA SIMPLE,$(LIB_DIR)/asap7sc7p5t_$(group)_$(1)VT_$(2)_nldm_211120.lib.gz) \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_$(2)_nldm_220122.lib.gz
 STD_LIBS := $(foreach vt,$(VTS),$(call vt_libs,$(vt),SS))
+STD_LIBS_FF := $(foreach vt,$(VTS),$(call vt_libs,$(vt),FF))
 MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -28,10 +29,11 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 
 LEVEL_DIR := build/$(LEVEL)
 SDC := constraints/$(LEVEL).func.sdc
-FLOORPLAN_TCL ?= flow/$(LEVEL)/floorplan.tcl
+# Set with :=, because a nested make exports its own level's script to every make below it.
+FLOORPLAN_TCL := flow/$(LEVEL)/floorplan.tcl
 FLOW_DIR := flow
 
-export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
+export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS STD_LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES PARTITION_LEFS PARTITION_LIBS
 
 # A stamp holds the checksums of a stage's inputs and settings, and is rewritten only when
@@ -43,7 +45,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place views early eqcheck check_floorplan flow_faults test versions tool-names picture clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final views early eqcheck check_floorplan flow_faults test versions tool-names picture clean FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -51,6 +53,8 @@ floorplan: $(LEVEL_DIR)/2_floorplan.odb
 pdn: $(LEVEL_DIR)/3_pdn.odb
 scan: $(LEVEL_DIR)/4_scan.odb
 place: $(LEVEL_DIR)/5_place.odb
+cts: $(LEVEL_DIR)/6_cts.odb
+route: $(LEVEL_DIR)/7_route.odb
 
 # synthesis
 $(LEVEL_DIR)/synth.md5: FORCE
@@ -80,6 +84,12 @@ $(LEVEL_DIR)/4_scan.md5: $(LEVEL_DIR)/3_pdn.odb FORCE
 $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl flow/$(LEVEL)/settings.tcl)
 
+$(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) flow/common/cts.tcl flow/common/corners.tcl flow/$(LEVEL)/settings.tcl,$(STD_LIBS_FF))
+
+$(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) flow/common/route.tcl flow/common/corners.tcl flow/$(LEVEL)/settings.tcl)
+
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
 	@rm -f $(LEVEL_DIR)/$*.odb $(LEVEL_DIR)/$*.def
@@ -87,14 +97,16 @@ $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	  || { tail -20 $(LEVEL_DIR)/logs/$*.log; rm -f $(LEVEL_DIR)/$*.def; exit 1; }
 	@! grep -E $(PNR_LOG_FAULTS) $(LEVEL_DIR)/logs/$*.log || { rm -f $(LEVEL_DIR)/$*.def; exit 1; }
 
-# Views of a placed partition for the top, one session a corner, since a session with both
-# corners gives the fast view the slow clock-to-output.
+# Views of a partition for the top, one session a corner, since a session with both corners
+# gives the fast view the slow clock-to-output. The placed views let the top start early, and
+# the final ones are written from the routed layout.
 VIEW_CORNERS := SS FF
 define view_run
 	VIEW_CORNER=$(1) VIEW_SDC=$(LEVEL_DIR)/views/view.sdc VIEW_LEF=$(if $(filter SS,$(1)),1,0) \
+	  VIEW_DB=$(2) VIEW_DIR=$(3) VIEW_ROUTED=$(4) \
 	  VIEW_LIBS="$(foreach vt,$(VTS),$(call vt_libs,$(vt),$(1)))" \
-	  $(PNR_RUN) -log $(LEVEL_DIR)/logs/views_$(1).log flow/common/views.tcl > /dev/null 2>&1 \
-	  || { tail -20 $(LEVEL_DIR)/logs/views_$(1).log; exit 1; }
+	  $(PNR_RUN) -log $(LEVEL_DIR)/logs/views_$(notdir $(3))_$(1).log flow/common/views.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LEVEL_DIR)/logs/views_$(notdir $(3))_$(1).log; exit 1; }
 
 endef
 
@@ -106,7 +118,30 @@ $(LEVEL_DIR)/views.md5: $(LEVEL_DIR)/5_place.odb FORCE
 $(LEVEL_DIR)/views/$(TOP).lef: $(LEVEL_DIR)/views.md5
 	@mkdir -p $(LEVEL_DIR)/views
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner)))
+	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/5_place.odb,$(LEVEL_DIR)/views,0))
+
+# final database, netlist, GDS and views
+# The kit has no layout of the memories, so they stay empty cells in the GDS.
+GDS_FILES := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY := fakeram*
+
+final: $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final_views/$(TOP).lef
+
+$(LEVEL_DIR)/final.md5: $(LEVEL_DIR)/7_route.odb FORCE
+	$(call stamp,$(LEVEL_DIR)/7_route.odb flow/common/final.tcl flow/common/gds.py,$(GDS_FILES) $(GDS_EMPTY))
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
+	@rm -f $@ $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def
+	$(PNR_RUN) -log $(LEVEL_DIR)/logs/final.log flow/common/final.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(LEVEL_DIR)/logs/final.log; exit 1; }
+	$(PYTHON_EXE) flow/common/gds.py $(LEVEL_DIR)/final.def $@ $(TOP) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) -- $(GDS_FILES) --empty '$(GDS_EMPTY)' \
+	  > $(LEVEL_DIR)/logs/gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/gds.log; exit 1; }
+
+$(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final.gds
+	@mkdir -p $(LEVEL_DIR)/views
+	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
+	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))
 
 # equivalence of the placed netlist with the source, in the real path of the build folder
 eqcheck: $(LEVEL_DIR)/5_place.odb
