@@ -14,3 +14,14 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.70
 set scan_chains 4
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 20
+set clock_max_slew 45
+set memory_clock_lead 50
+set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 10
+
+# routing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

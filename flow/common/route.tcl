@@ -1,0 +1,77 @@
+source $env(FLOW_DIR)/common/corners.tcl
+read_db $env(LEVEL_DIR)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc $env(SDC)
+source $env(PLATFORM_DIR)/setRC.tcl
+source $env(FLOW_DIR)/$env(LEVEL)/settings.tcl
+source $env(FLOW_DIR)/common/checks.tcl
+set_dont_use $env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer M5
+set report_dir $env(LEVEL_DIR)/reports
+set block [ord::get_db_block]
+
+# global route
+global_route -congestion_report_file $report_dir/7_route_congestion.rpt
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  puts [format "route: global routes, %s setup wns %.1f ps, hold wns %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  puts [format "route: after repair, %s setup wns %.1f ps, hold wns %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# antennas
+set antenna_faults [check_antennas -report_file $report_dir/7_route_antenna_global.rpt]
+if {$antenna_faults} {
+  repair_antennas -ratio_margin 30
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+}
+
+# detailed route
+detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+set antenna_faults [check_antennas -report_file $report_dir/7_route_antenna.rpt]
+puts "route: $antenna_faults antenna violations after detailed routing"
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies $block
+check_macros $block
+
+# The database is written before extraction, which drops the router's patches.
+write_db $env(LEVEL_DIR)/7_route.odb
+write_def $env(LEVEL_DIR)/7_route.def
+
+# timing on extracted wires at both corners
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+set summary [open $report_dir/7_route_timing.rpt w]
+foreach corner {SS FF} {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $report_dir/7_route_paths_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $report_dir/7_route_hold_$corner.rpt
+  set line [format "%s setup wns %.1f ps tns %.1f ps hold wns %.1f ps tns %.1f ps" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  puts $summary $line
+  puts "route: $line"
+}
+close $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_route_electrical.rpt
+report_clock_skew -digits 1 > $report_dir/7_route_clock.rpt
+report_design_area > $report_dir/7_route_area.rpt
