@@ -215,6 +215,11 @@ module uoc_tb;
   localparam longint TRAIN_WINDOW = 64;
   localparam longint FILL_WINDOW = 16;
   localparam int QUEUE_DEPTH = 9;
+  localparam int WRITE_BUFFER_DEPTH = uoc_pkg::WRITE_BUFFER_DEPTH;
+
+  // An entry is applied in a few cycles once its bank is free, so a full buffer has drained and
+  // returned its credits well within this.
+  localparam int DRAIN_CYCLES = 8 * WRITE_BUFFER_DEPTH;
 
   bench_random rng;
 
@@ -788,6 +793,16 @@ module uoc_tb;
     end
   endtask
 
+  // One record for each of count lines of one bank (sets first_set, first_set + 4, ...), two
+  // cycles apart to match the bank's update rate, so that the line table never fills. The model
+  // applies the first taken records.
+  task automatic updates_to_bank(int count, int taken, int first_set, int way, int slot, int predictor);
+    for (int key = 0; key < count; key++) begin
+      retire(8'h01, {112'd0, record_bits(first_set + 4 * key, way, slot, predictor, 1)}, key < taken ? 8'h01 : 8'h00);
+      retire_idle(1);
+    end
+  endtask
+
   function automatic bit where(logic [47:0] addr, output int set, output int way);
     bit [7:0] found_set;
     bit [1:0] found_way;
@@ -1200,7 +1215,7 @@ module uoc_tb;
     end
   endtask
 
-  // sixteen updates held by a busy bank 0 are taken and the seventeenth is dropped
+  // a busy bank 0 holds a full buffer of updates and drops the next
   task automatic check_credits(logic [47:0] busy, string where_text);
     longint start;
     fill_line(busy, 6, random_ops());
@@ -1211,19 +1226,18 @@ module uoc_tb;
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    for (int key = 0; key < 17; key++) begin
-      retire(8'h01, {112'd0, record_bits(4 * (key + 1), 1, 5, 2, 1)}, key < 16 ? 8'h01 : 8'h00);
-    end
-    run(100);
+    updates_to_bank(WRITE_BUFFER_DEPTH + 1, WRITE_BUFFER_DEPTH, 4, 1, 5, 2);
+    run(2 * WRITE_BUFFER_DEPTH + 60);
     expect_drops(start + 1, where_text);
     stream_enable = 0;
-    wait_quiet(70);
+    wait_quiet(DRAIN_CYCLES);
     drops_predicted = 0;
   endtask
 
   task automatic test_reset();
     logic [47:0] lines[$];
     logic [47:0] busy;
+    logic [127:0] records;
     int set;
     int way;
     for (int line = 0; line < 32; line++) begin
@@ -1293,11 +1307,9 @@ module uoc_tb;
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    for (int key = 0; key < 20; key++) begin
-      retire(8'h01, {112'd0, record_bits(4 * (key + 1), 3, 0, 0, 1)}, key < 16 ? 8'h01 : 8'h00);
-    end
-    run(100);
-    expect_drops(4, "twenty updates into a held buffer");
+    updates_to_bank(WRITE_BUFFER_DEPTH + 4, WRITE_BUFFER_DEPTH, 4, 3, 0, 0);
+    run(2 * WRITE_BUFFER_DEPTH + 60);
+    expect_drops(4, "four updates beyond a held full buffer");
     stream_enable = 0;
     wait_quiet(0);
     traffic(60, 4'b0111, lines);
@@ -1316,7 +1328,7 @@ module uoc_tb;
     lookup(lines[4]);
     wait_quiet(2);
 
-    // credits restored: sixteen updates held in bank 0, the seventeenth dropped
+    // credits restored: a full buffer held in bank 0, the next update dropped
     expect_drops(0, "after reset");
     foreach (lines[line]) begin
       fill_line(lines[line], 6, random_ops());
@@ -1326,13 +1338,11 @@ module uoc_tb;
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    for (int key = 0; key < 17; key++) begin
-      retire(8'h01, {112'd0, record_bits(4 * (key + 1) + 128, 2, 1, 1, 1)}, key < 16 ? 8'h01 : 8'h00);
-    end
-    run(100);
-    expect_drops(1, "seventeen updates into a held buffer after reset");
+    updates_to_bank(WRITE_BUFFER_DEPTH + 1, WRITE_BUFFER_DEPTH, 132, 2, 1, 1);
+    run(2 * WRITE_BUFFER_DEPTH + 60);
+    expect_drops(1, "one update beyond a held full buffer after reset");
     stream_enable = 0;
-    wait_quiet(70);
+    wait_quiet(DRAIN_CYCLES);
     drops_predicted = 0;
     foreach (lines[line]) begin
       lookup(lines[line]);
@@ -1345,10 +1355,10 @@ module uoc_tb;
     hold_reset(1);
     drops_predicted = 1;
     for (int edge_number = 0; edge_number < 4; edge_number++) begin
-      retire(8'hff, {record_bits(4 * (8 * edge_number + 8), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 7), 2, 0, 0, 1),
-                     record_bits(4 * (8 * edge_number + 6), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 5), 2, 0, 0, 1),
-                     record_bits(4 * (8 * edge_number + 4), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 3), 2, 0, 0, 1),
-                     record_bits(4 * (8 * edge_number + 2), 2, 0, 0, 1), record_bits(4 * (8 * edge_number + 1), 2, 0, 0, 1)}, 8'hff);
+      for (int lane = 0; lane < 8; lane++) begin
+        records[16*lane +: 16] = record_bits(4 * (8 * edge_number + lane + 1) + lane % 4, 2, 0, 0, 1);
+      end
+      retire(8'hff, records, 8'hff);
     end
     run(100);
     expect_drops(0, "records at the two edges after reset");
@@ -1376,7 +1386,7 @@ module uoc_tb;
     wait_quiet(2);
   endtask
 
-  // fifteen entries with counts of 4 to 7 held under a lookup stream of their bank
+  // all entries but one, with counts of 4 to 7, held under a lookup stream of their bank
   task automatic held_entries(int bank, ref logic [47:0] held[$]);
     logic [47:0] busy;
     logic [15:0] pending_records[$];
@@ -1388,7 +1398,7 @@ module uoc_tb;
     write_register(1, 32'h0);
     held.delete();
     busy = line_addr(bank, 900 + bank);
-    for (int line = 0; line < 15; line++) begin
+    for (int line = 0; line < WRITE_BUFFER_DEPTH - 1; line++) begin
       held.push_back(line_addr(4 * (line + 1) + bank, 1500 + line));
       fill_line(held[line], 6, random_ops());
     end
@@ -1418,14 +1428,17 @@ module uoc_tb;
         retire(valid_lanes, records, 8'hff);
       end
     end
-    run(300);
-    for (int line = (bank + 2) % 3; line < 15; line += 3) begin
+    while (retire_queue.size() > 0) begin
+      tick();
+    end
+    run(60);
+    for (int line = (bank + 2) % 3; line < WRITE_BUFFER_DEPTH - 1; line += 3) begin
       fill_line(held[line], 6, random_ops());
     end
     run(100);
     stream_enable = 0;
-    wait_quiet(70);
-    expect_drops(drops_start, "fifteen held entries");
+    wait_quiet(DRAIN_CYCLES);
+    expect_drops(drops_start, "held entries, one short of a full buffer");
     foreach (held[line]) begin
       lookup(held[line]);
     end
@@ -1437,13 +1450,11 @@ module uoc_tb;
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    for (int key = 0; key < 17; key++) begin
-      retire(8'h01, {112'd0, record_bits(4 * (key + 20) + bank, 3, 0, 0, 1)}, key < 16 ? 8'h01 : 8'h00);
-    end
-    run(100);
-    expect_drops(drops_start + 1, "seventeen updates held after cancels");
+    updates_to_bank(WRITE_BUFFER_DEPTH + 1, WRITE_BUFFER_DEPTH, 80 + bank, 3, 0, 0);
+    run(2 * WRITE_BUFFER_DEPTH + 60);
+    expect_drops(drops_start + 1, "one update beyond a full buffer held after cancels");
     stream_enable = 0;
-    wait_quiet(70);
+    wait_quiet(DRAIN_CYCLES);
     drops_predicted = 0;
   endtask
 
@@ -1462,7 +1473,7 @@ module uoc_tb;
     longint drops_start;
 
     busy = line_addr(0, 900);
-    for (int line = 0; line < 24; line++) begin
+    for (int line = 0; line < WRITE_BUFFER_DEPTH + 4; line++) begin
       bank0.push_back(line_addr(4 * (line + 1), 100 + line));
       bank1.push_back(line_addr(4 * line + 1, 150 + line));
     end
@@ -1480,24 +1491,26 @@ module uoc_tb;
     stream_enable = 1;
     run(12);
 
-    // eight entries, then merges into one of them return their credits
-    for (int line = 0; line < 8; line++) begin
+    // half the entries, then merges into one of them return their credits
+    for (int line = 0; line < WRITE_BUFFER_DEPTH / 2; line++) begin
       retire_one(record_for(bank0[line], 0, 0, 1));
+      retire_idle(1);
     end
     for (int repeat_count = 0; repeat_count < 12; repeat_count++) begin
       retire_one(record_for(bank0[0], 1, repeat_count % 3, repeat_count != 5));
       retire_idle(6);
     end
     run(160);
-    expect_drops(0, "eight entries and twelve merges");
+    expect_drops(0, "half the entries and twelve merges");
 
-    // eight more fill the buffer, then every update is dropped
-    for (int line = 8; line < 16; line++) begin
+    // the other half fills the buffer, then every update is dropped
+    for (int line = WRITE_BUFFER_DEPTH / 2; line < WRITE_BUFFER_DEPTH; line++) begin
       retire_one(record_for(bank0[line], 0, 1, 1));
+      retire_idle(1);
     end
     run(80);
-    expect_drops(0, "sixteen entries");
-    for (int line = 16; line < 20; line++) begin
+    expect_drops(0, "a full buffer");
+    for (int line = WRITE_BUFFER_DEPTH; line < WRITE_BUFFER_DEPTH + 4; line++) begin
       retire(8'h01, {112'd0, record_for(bank0[line], 0, 0, 1)}, 8'h00);
       retire_idle(6);
     end
@@ -1509,7 +1522,7 @@ module uoc_tb;
     write_register(1, 32'h0);
     run(40);
     stream_enable = 0;
-    wait_quiet(70);
+    wait_quiet(DRAIN_CYCLES);
 
     // updates to a free bank are all taken
     fill_line(busy, 6, random_ops());
@@ -1518,38 +1531,40 @@ module uoc_tb;
       fill_line(bank1[line], 6, random_ops());
     end
     wait_quiet(4);
-    for (int line = 0; line < 16; line++) begin
+    for (int line = 0; line < WRITE_BUFFER_DEPTH; line++) begin
       retire_one(record_for(bank1[line], 3, 0, 1));
+      retire_idle(1);
     end
     run(80);
-    expect_drops(5, "sixteen updates to a free bank after the flush");
+    expect_drops(5, "a buffer's worth of updates to a free bank after the flush");
     foreach (bank1[line]) begin
       lookup(bank1[line]);
     end
     wait_quiet(4);
 
-    // and bank 0 has all sixteen credits back
+    // and bank 0 has every credit back
     stream = {busy};
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    for (int line = 0; line < 16; line++) begin
+    for (int line = 0; line < WRITE_BUFFER_DEPTH; line++) begin
       retire_one(record_for(bank0[line], 4, 2, 1));
+      retire_idle(1);
     end
     run(80);
-    expect_drops(5, "sixteen updates held after the flush");
-    retire(8'h01, {112'd0, record_for(bank0[16], 4, 2, 1)}, 8'h00);
+    expect_drops(5, "a full buffer held after the flush");
+    retire(8'h01, {112'd0, record_for(bank0[WRITE_BUFFER_DEPTH], 4, 2, 1)}, 8'h00);
     run(80);
-    expect_drops(6, "seventeenth update held after the flush");
+    expect_drops(6, "one update beyond a full buffer held after the flush");
     stream_enable = 0;
-    wait_quiet(70);
+    wait_quiet(DRAIN_CYCLES);
     foreach (bank0[line]) begin
       lookup(bank0[line]);
     end
     wait_quiet(4);
     drops_predicted = 0;
 
-    // fifteen held entries in each bank, read through, some cancelled by rewrites
+    // all entries but one held in each bank, read through, some cancelled by rewrites
     for (int bank = 0; bank < 4; bank++) begin
       held_entries(bank, held);
     end
@@ -1563,9 +1578,7 @@ module uoc_tb;
     stream_index = 0;
     stream_enable = 1;
     run(12);
-    for (int key = 0; key < 15; key++) begin
-      retire(8'h01, {112'd0, record_bits(4 * (key + 20), 3, 0, 0, 1)}, 8'h01);
-    end
+    updates_to_bank(WRITE_BUFFER_DEPTH - 1, WRITE_BUFFER_DEPTH - 1, 80, 3, 0, 0);
     run(80);
     drops_start = perf_drop_count;
     for (int count = 0; count < 3; count++) begin
