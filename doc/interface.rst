@@ -301,7 +301,7 @@ every cycle.
 Write buffer and credits
 ------------------------
 
-Each bank has a write buffer of ``WRITE_BUFFER_DEPTH`` entries (16), keyed by bank set and way.
+Each bank has a write buffer of ``WRITE_BUFFER_DEPTH`` entries (24), keyed by bank set and way.
 The training partition sends updates on two lanes, lane 0 shared by banks 0 and 1 and lane 1 by
 banks 2 and 3. An even bank can be sent an update at every other edge and an odd bank at the
 edges between, so a bank receives at most one update in two cycles. An update is sent only while

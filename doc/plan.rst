@@ -147,11 +147,13 @@ Write buffer
 ~~~~~~~~~~~~
 
 Sidecar updates from training enter a write buffer of ``WRITE_BUFFER_DEPTH`` entries keyed by
-set and way. The plan sets 16 and accepts 8 to 24. Depth changes only the drop rate. Each entry
-is applied by a read of both hint macros and a later write, and each of these port cycles is
-taken only when no lookup or fill of the bank is at stage 2. One entry is in progress at a time,
-with its read data held in one 96-bit register, so the buffer's size is the entries' keys and
-deltas alone.
+set and way. Sixteen entries were planned and 8 to 24 are accepted, and depth changes only the
+drop rate. The depth is 24, set from the first synthesis (at fd281c3, in the run record Placement
+at 900 MHz, section Sizes), which gave a bank of 15,727 cells at a depth of 16 and 19,747 at 24
+against the estimate of 22,000. Each entry is applied by a read of both hint macros and a later
+write, and each of these port cycles is taken only when no lookup or fill of the bank is at
+stage 2. One entry is in progress at a time, with its read data held in one 96-bit register, so
+the buffer's size is the entries' keys and deltas alone.
 
 An update whose line is buffered merges into its entry, and merging gives exactly the result of
 applying the updates one by one. A lookup that hits a buffered line returns
@@ -166,7 +168,7 @@ Credits
 Training holds one credit counter for each bank, starting at the buffer depth. Each update sent
 takes a credit. The bank owes one credit for each entry freed, each update merged and each entry
 cancelled, keeps the count of credits owed, and returns one credit per cycle on ``upd_credit``.
-A flush can cancel all 16 entries at one edge, and a single pulse per event would then lose 15
+A flush can cancel all 24 entries at one edge, and a single pulse per event would then lose 23
 credits. The bank's clock gate stays open until nothing is owed. For every bank, credits held by
 training, credits owed, credits and updates in flight and occupied entries always add up to the
 depth, so no update ever finds a full buffer.

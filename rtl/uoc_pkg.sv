@@ -1,7 +1,7 @@
 package uoc_pkg;
 
   // sizes
-  localparam int WRITE_BUFFER_DEPTH = 16;
+  localparam int WRITE_BUFFER_DEPTH = 24;
   localparam int OPS_QUEUE_DEPTH = 9;
   localparam int LINE_TABLE_DEPTH = 16;
   localparam int LINE_AGE_LIMIT = 4;
