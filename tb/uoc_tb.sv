@@ -1593,16 +1593,20 @@ module uoc_tb;
     run(120);
     expect_drops(drops_start + 2, "one merged update and two separate ones with one credit");
 
-    // with no credit left, records of one line over two cycles are one dropped update
-    for (int last = 0; last < 8; last++) begin
-      drops_start = perf_drop_count;
-      for (int lane = 0; lane < 8; lane++) begin
-        records[16*lane +: 16] = record_bits(4 * (52 + last), 1, lane % 6, lane / 6, 1);
+    // With no credit left, records of one line in lanes 0 to last and again up to three idle
+    // cycles later are one dropped update, since the line stays open until it ages out.
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int last = 0; last < 8; last++) begin
+        drops_start = perf_drop_count;
+        for (int lane = 0; lane < 8; lane++) begin
+          records[16*lane +: 16] = record_bits(4 * (52 + last), gap, lane % 6, lane / 6, 1);
+        end
+        retire(8'hff >> (7 - last), records, 8'h00);
+        retire_idle(gap);
+        retire(8'h01, {112'd0, record_bits(4 * (52 + last), gap, 5, 2, 1)}, 8'h00);
+        run(40);
+        expect_drops(drops_start + 1, $sformatf("records in lanes 0 to %0d and %0d cycles later, no credit", last, gap + 1));
       end
-      retire(8'hff >> (7 - last), records, 8'h00);
-      retire(8'h01, {112'd0, record_bits(4 * (52 + last), 1, 5, 2, 1)}, 8'h00);
-      run(40);
-      expect_drops(drops_start + 1, $sformatf("records in lanes 0 to %0d and the next cycle, no credit", last));
     end
     stream_enable = 0;
     wait_quiet(70);
@@ -1885,6 +1889,13 @@ module uoc_tb;
   // the confidence rule, masking and training enable
   task automatic test_confidence();
     logic [47:0] lines[4];
+    logic [47:0] rank_lines[32];
+    int lane_line[8];
+    int next_line;
+    int previous_line;
+    int allocations;
+    int record_number;
+    int field;
     logic [15:0] sequence_bits[$];
     logic [127:0] records;
     logic [7:0] lanes;
@@ -2081,6 +2092,78 @@ module uoc_tb;
     end
     wait_quiet(2);
     expect_drops(drops_start, "table allocation");
+
+    // Lane k is the (n + 1)-th new line of its cycle, behind lanes that are idle, repeat lane 0's
+    // line or name a line of the cycle before, for every n up to k. Other new lines are placed in
+    // the one or two cycles just before, so that lane k needs every table entry in turn while the
+    // cycle still fits the table. Each record must train its line exactly once.
+    for (int line = 0; line < 32; line++) begin
+      rank_lines[line] = line_addr(224 + line, 1300 + line);
+      fill_line(rank_lines[line], 6, random_ops());
+    end
+    wait_quiet(2);
+    next_line = 0;
+    record_number = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int n = 0; n <= k; n++) begin
+        for (int placed = 0; placed + n < 16; placed++) begin
+
+          // lines placed ahead, eight a cycle
+          previous_line = -1;
+          for (int first = 0; first < placed; first += 8) begin
+            lanes = '0;
+            records = '0;
+            for (int lane = 0; lane < 8 && first + lane < placed; lane++) begin
+              previous_line = next_line;
+              next_line = (next_line + 1) % 32;
+              field = record_number % 18;
+              records[16*lane +: 16] = record_for(rank_lines[previous_line], field / 3, field % 3, record_number % 4 != 3);
+              lanes[lane] = 1'b1;
+              record_number++;
+            end
+            retire(lanes, records, 8'hff);
+          end
+
+          // the cycle under test
+          lanes = '0;
+          records = '0;
+          allocations = n + 1;
+          for (int lane = 0; lane < 8; lane++) begin
+            lane_line[lane] = -1;
+            if (lane < n || lane == k) begin
+              lane_line[lane] = next_line;
+            end
+            else if (lane > k && (lane + n) % 2 == 0 && placed + allocations < 16) begin
+              lane_line[lane] = next_line;
+              allocations++;
+            end
+            else if (lane < k && (lane + k) % 3 == 0) begin
+              lane_line[lane] = previous_line;
+            end
+            else if (lane < k && (lane + k) % 3 == 1 && n > 0) begin
+              lane_line[lane] = lane_line[0];
+            end
+            if (lane_line[lane] == next_line) begin
+              next_line = (next_line + 1) % 32;
+            end
+            if (lane_line[lane] >= 0) begin
+              field = record_number % 18;
+              records[16*lane +: 16] = record_for(rank_lines[lane_line[lane]], field / 3, field % 3, record_number % 4 != 3);
+              lanes[lane] = 1'b1;
+              record_number++;
+            end
+          end
+          retire(lanes, records, 8'hff);
+          retire_idle(20);
+        end
+        wait_quiet(70);
+        foreach (rank_lines[line]) begin
+          lookup(rank_lines[line]);
+        end
+        wait_quiet(2);
+      end
+    end
+    expect_drops(drops_start, "table allocation at every entry");
 
     // random runs of records over four lines in four banks
     for (int cycle = 0; cycle < 300; cycle++) begin
