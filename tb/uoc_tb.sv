@@ -2187,7 +2187,10 @@ module uoc_tb;
     wait_quiet(2);
   endtask
 
+  // The design's assertions are held off until the reset has reached every register, because
+  // from a random start its reset copies and gated clocks can clock unreset state at time 0.
   initial begin
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2265,6 +2268,7 @@ module uoc_tb;
 
     // reset at start
     run(4);
+    $asserton;
     rst_n = 1'b1;
     run(4);
 
