@@ -2165,6 +2165,29 @@ module uoc_tb;
     end
     expect_drops(drops_start, "table allocation at every entry");
 
+    // A wrong outcome in lane j, after correct ones from leader lane k and before one correct
+    // outcome, leaves a count of 1 (0 in lane 7), for every field, every leader and every lane.
+    for (int wrong_lane = 0; wrong_lane < 8; wrong_lane++) begin
+      for (int leader = 0; leader <= wrong_lane; leader++) begin
+        void'(where(rank_lines[leader], set, way));
+        for (field = 0; field < 18; field++) begin
+          lanes = '0;
+          records = '0;
+          for (int lane = leader; lane < 8 && lane <= wrong_lane + 1; lane++) begin
+            records[16*lane +: 16] = record_bits(set, way, field / 3, field % 3, lane != wrong_lane);
+            lanes[lane] = 1'b1;
+          end
+          retire(lanes, records, 8'hff);
+        end
+      end
+      wait_quiet(70);
+      for (int line = 0; line <= wrong_lane; line++) begin
+        lookup(rank_lines[line]);
+      end
+      wait_quiet(2);
+    end
+    expect_drops(drops_start, "wrong outcomes in every lane");
+
     // random runs of records over four lines in four banks
     for (int cycle = 0; cycle < 300; cycle++) begin
       void'(where(lines[cycle / 3 % 4], set, way));
