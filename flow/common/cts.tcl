@@ -10,6 +10,28 @@ set report_dir $env(LEVEL_DIR)/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# scan enable tree
+# The functional constraints hold scan_en low by case analysis, which keeps its net out of the
+# electrical repair, so its scan pins saw 236 ps of slew at sign-off. It is repaired here with
+# the case lifted, before the constraints are read again, because one unset_case_analysis lifts
+# only one reading of them. Its buffers and nets are then kept from the later repairs.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+read_sdc $env(SDC)
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
 # The platform prices clock wires at about 51 ohm/um, and the tree is routed on M4 to M6,
 # whose M5 has 19, so the tree is built and timed with M5's values.
 set_wire_rc -clock -layer M5
