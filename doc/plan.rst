@@ -388,6 +388,32 @@ floorplan and stitches the chains by location after a first global placement.
 Sizes
 -----
 
-The plan's estimates are 22,000 cells for each bank, 20,000 for training and 10,000 for the top's
-own logic, about 15,000 with the ops queue, 118,000 in all. The write buffer depth moves the
-bank's size most. The measured counts of each synthesis are recorded with the runs.
+The plan's estimates were 22,000 cells for each bank, 20,000 for training and 10,000 for the top's
+own logic, about 15,000 with the ops queue, 118,000 in all. The first synthesis replaced them with
+measured counts. The write buffer depth moves the bank's size most, at about 500 cells an entry,
+so the depth was set to 24, the accepted depth nearest the bank's estimate. Training and the top
+came out about a third over their estimates, and their sizes are corrected here rather than their
+logic cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - measured after synthesis
+   * - bank (depth 24)
+     - 22,000
+     - 19,747
+   * - training
+     - 20,000
+     - 26,859
+   * - top, own cells
+     - 15,000
+     - 19,367
+   * - block
+     - 118,000
+     - 125,214
+
+The counts are from the runs recorded in Placement at 900 MHz, section Sizes. About a third of the
+top's cells are inverters, because every flip-flop that scan replacement can use has an inverted
+output and synthesis keeps register polarity for the equivalence proof.
