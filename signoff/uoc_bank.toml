@@ -19,6 +19,8 @@ model = ["models/fakeram7_256x32.sv"]
 
 [files]
 synth = "build/uoc_bank/synth.v"
+def = "build/uoc_bank/final.def"
+gds = "build/uoc_bank/final.gds"
 
 [[mode]]
 name = "func"

@@ -19,6 +19,8 @@ model = ["models/fakeram7_256x32.sv"]
 
 [files]
 synth = "build/uoc_train/synth.v"
+def = "build/uoc_train/final.def"
+gds = "build/uoc_train/final.gds"
 
 [[mode]]
 name = "func"
