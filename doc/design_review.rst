@@ -64,13 +64,15 @@ their plusargs.
        where a 12 um channel has 770.
      - Banks drive zeros when idle, facing pairs are ORed in the spine, the banks are mirrored
        about the hub, and the responses leave the spine at its ends.
-     - top floorplan run, global-route congestion; track counts in the plan
+     - track counts of every cut in the plan; with one update lane per bank the spine's hub cut
+       reached 80%, so each bank pair now shares a lane (70%); global-route congestion of the
+       top not yet run
    * - DR-8
      - serious
      - Macros along three edges of a 135 um bank needed 382.8 um of pin edge where 379.9 um
        remained.
      - The macros form a band of stacked columns whose pin edges face a logic channel.
-     - bank floorplan run, legal macros at 53% utilization, and the floorplan check
+     - bank placement in CI with legal macros at 53.1% utilization, held by the floorplan check
    * - DR-9
      - minor
      - A miss read an unwritten way, so the op count and ops were unknown with ``ops_valid``
@@ -96,7 +98,7 @@ their plusargs.
      - Rows in a 12 um spine get no taps from the stock step, and lookup wires to the far banks
        ran about 290 um without a repeater.
      - Taps are placed by script in every spine row, and spine runs are repeated every 140 um.
-     - ``signoff --early`` tap rule on the placed top
+     - ``signoff --early`` tap rule on the placed top, in CI
    * - SR-1
      - serious
      - With both ports held valid, a fill every two cycles left lookups no slot at all.
@@ -112,8 +114,8 @@ their plusargs.
      - bench ``test=hazards`` (hot line reaches 7), ``test=confidence``
    * - SR-3
      - serious
-     - A flush cancelled 16 entries at once, and a one-pulse credit return lost 15 credits, after
-       which every update to that bank was dropped.
+     - A flush cancelled a full write buffer at once, and a one-pulse credit return kept one
+       credit of the sixteen, after which every update to that bank was dropped.
      - The bank counts the credits it owes and returns one per cycle, with its gate open until
        none is owed.
      - bench ``test=overflow`` (no drops after a flush of a full buffer); credit assertions in
