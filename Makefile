@@ -161,7 +161,7 @@ early:
 # What CI runs. Every step runs even after a failure, so that one run shows all that fails,
 # and the target fails if any step did.
 TEST_STEPS := \
-  "signoff run signoff/uoc_top.toml --only lock,design,bench,mutants" \
+  "signoff run signoff/uoc_top.toml --only lock,design,bench,coverage,mutants" \
   "$(MAKE) LEVEL=uoc_bank place eqcheck" \
   "$(MAKE) LEVEL=uoc_top place" \
   "$(MAKE) early" \
