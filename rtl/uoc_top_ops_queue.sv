@@ -65,15 +65,28 @@ module uoc_top_ops_queue
   // clock gate. As a load enable it reached every bit of the head through a wide buffer tree.
   assign head_next = store_empty ? entry : store[read_pointer];
 
+  // The gate also opens in reset, which clears the head's hit, set, way and count so that no
+  // control output of the ops port is unknown after reset. The 480 op bits need no reset.
   uoc_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load),
+    .enable(head_load || !rst_n),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
+  localparam int CONTROL_BITS = 1 + 8 + 2 + 3;
+
   always_ff @(posedge head_clk) begin
-    head <= head_next;
+    if (!rst_n) begin
+      head[WIDTH-1 -: CONTROL_BITS] <= '0;
+    end
+    else begin
+      head[WIDTH-1 -: CONTROL_BITS] <= head_next[WIDTH-1 -: CONTROL_BITS];
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    head[WIDTH-CONTROL_BITS-1:0] <= head_next[WIDTH-CONTROL_BITS-1:0];
   end
 
   // ring

@@ -102,10 +102,11 @@ module uoc_train
   // lane phase
   // Banks 0 and 1 share update lane 0, and banks 2 and 3 lane 1. An entry picked at one edge
   // leaves at the next, so even banks pick when the phase is 1 and send at edges where it is 0.
+  // The phase runs on the free clock, since it changes at every edge.
   logic             lane_phase;
   logic [BANKS-1:0] pick_enable;
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       lane_phase <= 1'b0;
     end

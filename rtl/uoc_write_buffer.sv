@@ -242,7 +242,10 @@ module uoc_write_buffer
     end
   end
 
-  assign busy = |entry_valid || fill_credit_q || credit_return || upd_credit;
+  // The apply state counts as busy on its own, so that the bank's gate provably covers it
+  // from any state and not only from those that reset reaches.
+  assign busy = |entry_valid || apply_state != APPLY_IDLE || fill_credit_q || credit_return
+      || upd_credit;
 
   // checks
   function automatic logic keys_unique();
