@@ -196,6 +196,8 @@ flow_faults:
 	  echo "flow_faults: the $$case case failed the flow as it must"; \
 	done
 
+include scripts/checks.mk
+
 # layout picture of a stage, drawn by the open timer's viewer without a display
 PICTURE_STAGE ?= 5_place
 PICTURE_RESOLUTION ?= 0.5

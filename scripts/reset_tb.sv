@@ -59,7 +59,8 @@ module reset_tb;
     if ($isunknown(ops_set)) names = {names, " ops_set"};
     if ($isunknown(ops_way)) names = {names, " ops_way"};
     if ($isunknown(ops_count)) names = {names, " ops_count"};
-    if ($isunknown(ops_data)) names = {names, " ops_data"};
+    // the ops are data, judged only while ops_valid qualifies them
+    if (ops_valid === 1'b1 && $isunknown(ops_data)) names = {names, " ops_data"};
     if ($isunknown(perf_drop_count)) names = {names, " perf_drop_count"};
     if ($isunknown(scan_out)) names = {names, " scan_out"};
     if (names != "") begin
