@@ -169,7 +169,8 @@ TEST_STEPS := \
   "$(MAKE) LEVEL=uoc_train check_floorplan" \
   "$(MAKE) LEVEL=uoc_top check_floorplan" \
   "sh tests/cases/floorplan/run_cases.sh" \
-  "$(MAKE) flow_faults"
+  "$(MAKE) flow_faults" \
+  "$(MAKE) check-clock-gate check-reset"
 
 test:
 	@passed=0; failed=0; \
