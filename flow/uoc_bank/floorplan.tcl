@@ -98,9 +98,11 @@ foreach {name place} $placements {
 }
 
 # Every input port gets hold buffers at the fast corner (the memories need about 50 ps), so
-# half the density is kept free along the input half of the port edge. The blockage stops
-# 1 um short of the edge, because one over the end-cap taps makes them illegal (DPL-0033).
-create_blockage -region [list [expr {$side - 6.4}] 0 [expr {$side - 1.0}] [expr {$side / 2.0}]] -max_density 50
+# a strip along the input half of the port edge is kept for buffers. The blockage is soft:
+# global placement puts no logic there and repair may buffer in it. A partial blockage of half
+# the density made the taps under it illegal (DPL-0033) once the outline grew to 140.4 um and
+# a tap column fell inside the strip. It stops 1 um short of the edge, off the end-cap taps.
+create_blockage -region [list [expr {$side - 6.4}] 0 [expr {$side - 1.0}] [expr {$side / 2.0}]] -soft
 
 # pins
 # All ports stand on the east edge, which faces the spine. Inputs take the south half, which
