@@ -19,9 +19,11 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The top places the partitions by the views of their placed layouts.
-PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)
-PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_SS.lib)
+# The top places the partitions by the views of their placed layouts, and is routed on the
+# views of their routed ones (PARTITION_VIEWS = final_views).
+PARTITION_VIEWS ?= views
+PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(PARTITION_VIEWS)/$(partition).lef)
+PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(PARTITION_VIEWS)/$(partition)_SS.lib)
 
 # DFFHQx4 has no scan twin, and the flops with a low-active clock, a set or clear, and the
 # latches have none that the scan swap uses, so synthesis and repair never pick them.
@@ -32,6 +34,9 @@ SDC := constraints/$(LEVEL).func.sdc
 # Set with :=, because a nested make exports its own level's script to every make below it.
 FLOORPLAN_TCL := flow/$(LEVEL)/floorplan.tcl
 FLOW_DIR := flow
+
+# A level's own script for a stage replaces the common one.
+stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
 
 export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS STD_LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES PARTITION_LEFS PARTITION_LIBS
@@ -73,7 +78,7 @@ $(LEVEL_DIR)/2_floorplan.md5: $(LEVEL_DIR)/synth.v $(PARTITION_LEFS) $(PARTITION
 $(PARTITION_LEFS) $(PARTITION_LIBS): FORCE
 	$(MAKE) LEVEL=$(word 2,$(subst /, ,$@)) LEVEL_DIR=build/$(word 2,$(subst /, ,$@)) \
 	  FLOORPLAN_TCL=flow/$(word 2,$(subst /, ,$@))/floorplan.tcl \
-	  SDC=constraints/$(word 2,$(subst /, ,$@)).func.sdc views
+	  SDC=constraints/$(word 2,$(subst /, ,$@)).func.sdc $(if $(filter final_views,$(PARTITION_VIEWS)),final,views)
 
 $(LEVEL_DIR)/3_pdn.md5: $(LEVEL_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb flow/common/pdn.tcl flow/$(LEVEL)/settings.tcl)
@@ -85,15 +90,15 @@ $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) flow/common/cts.tcl flow/common/corners.tcl flow/$(LEVEL)/settings.tcl,$(STD_LIBS_FF))
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl,$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) flow/common/route.tcl flow/common/corners.tcl flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
 	@rm -f $(LEVEL_DIR)/$*.odb $(LEVEL_DIR)/$*.def
-	$(PNR_RUN) -log $(LEVEL_DIR)/logs/$*.log flow/common/$(word 2,$(subst _, ,$*)).tcl > /dev/null 2>&1 \
+	$(PNR_RUN) -log $(LEVEL_DIR)/logs/$*.log $(call stage_script,$(word 2,$(subst _, ,$*))) > /dev/null 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/logs/$*.log; rm -f $(LEVEL_DIR)/$*.def; exit 1; }
 	@! grep -E $(PNR_LOG_FAULTS) $(LEVEL_DIR)/logs/$*.log || { rm -f $(LEVEL_DIR)/$*.def; exit 1; }
 
@@ -128,11 +133,11 @@ GDS_EMPTY := fakeram*
 final: $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final_views/$(TOP).lef
 
 $(LEVEL_DIR)/final.md5: $(LEVEL_DIR)/7_route.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/7_route.odb flow/common/final.tcl flow/common/gds.py,$(GDS_FILES) $(GDS_EMPTY))
+	$(call stamp,$(LEVEL_DIR)/7_route.odb $(call stage_script,final) flow/common/gds.py,$(GDS_FILES) $(GDS_EMPTY))
 
 $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
 	@rm -f $@ $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def
-	$(PNR_RUN) -log $(LEVEL_DIR)/logs/final.log flow/common/final.tcl > /dev/null 2>&1 \
+	$(PNR_RUN) -log $(LEVEL_DIR)/logs/final.log $(call stage_script,final) > /dev/null 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/logs/final.log; exit 1; }
 	$(PYTHON_EXE) flow/common/gds.py $(LEVEL_DIR)/final.def $@ $(TOP) $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) -- $(GDS_FILES) --empty '$(GDS_EMPTY)' \
