@@ -35,8 +35,9 @@ SDC := constraints/$(LEVEL).func.sdc
 FLOORPLAN_TCL := flow/$(LEVEL)/floorplan.tcl
 FLOW_DIR := flow
 
-# A level's own script for a stage replaces the common one.
-stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/common/$(1).tcl)
+# A level's own script for a stage replaces the common one. The floorplan is the exception,
+# since the common floorplan script runs the level's one inside it.
+stage_script = $(firstword $(if $(filter floorplan,$(1)),,$(wildcard flow/$(LEVEL)/$(1).tcl)) flow/common/$(1).tcl)
 
 export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS STD_LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES PARTITION_LEFS PARTITION_LIBS
