@@ -42,8 +42,11 @@ if {$antenna_faults} {
 }
 
 # detailed route
-detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer M1 \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
+# Wires on M1 widened cell pins beside their V0 and broke V0.M1.AUX.3, so M1 is left to the
+# cells and reached from M2.
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $report_dir/7_route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -verbose 1
 set antenna_faults [check_antennas -report_file $report_dir/7_route_antenna.rpt]
 puts "route: $antenna_faults antenna violations after detailed routing"
 

@@ -16,8 +16,11 @@ set core_area [expr {($CELL_AREA_UM2 * $growth + $MACRO_AREA_UM2) / ($utilizatio
 set grid 2.16
 set side [expr {round(sqrt($core_area) / $grid) * $grid}]
 
-# The tallest macro column (84 + 46.8 um) needs its halo and a few rows above it.
-set tallest_column [expr {84.0 + 46.8}]
+# The tallest macro column (84 + 46.8 um and the gap between its macros) needs its halo and a
+# few rows above it. The gap is a whole number of 48 nm M4 tracks, which keeps the upper
+# macro's pins on them.
+set stack_gap 0.96
+set tallest_column [expr {84.0 + 46.8 + $stack_gap}]
 set least_side [expr {ceil(($tallest_column + $macro_row_halo + 2.0) / $grid) * $grid}]
 if {$side < $least_side} {
   puts [format "floorplan: outline raised from %.2f to %.2f um to hold the macro columns" $side $least_side]
@@ -66,14 +69,16 @@ set column_b [expr {$column_a + $data_width + $channel}]
 set column_c [expr {$column_b + $data_width}]
 
 # u_hint_hi is half as wide as the data macros, so it sits against column C and the channel
-# widens in front of its pins instead of leaving a closed pocket behind it.
+# widens in front of its pins instead of leaving a closed pocket behind it. A data macro's
+# lowest pin lies 48 nm above its edge, so a macro stacked flush on another left the router
+# two M4 spacing faults at its first pin. Stacked macros stand 0.96 um apart.
 set placements [list \
   u_hint_lo [list $column_a 0.0 MY] \
-  u_data0 [list $column_a $hint_lo_height MY] \
+  u_data0 [list $column_a [expr {$hint_lo_height + $stack_gap}] MY] \
   u_hint_hi [list [expr {$column_c - [lindex $hint_hi_size 0]}] 0.0 R0] \
-  u_data1 [list $column_b [lindex $hint_hi_size 1] R0] \
+  u_data1 [list $column_b [expr {[lindex $hint_hi_size 1] + $stack_gap}] R0] \
   u_tag [list $column_c 0.0 MY] \
-  u_data2 [list $column_c [lindex $tag_size 1] MY]]
+  u_data2 [list $column_c [expr {[lindex $tag_size 1] + $stack_gap}] MY]]
 
 foreach {name place} $placements {
   lassign $place x y orientation
