@@ -149,6 +149,37 @@ $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final.gds
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
 	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))
 
+# every level to GDS, the top on the routed partitions, then sign-off and the own checks
+# Every step runs even after a failure, so that one run shows all that fails.
+.PHONY: signoff handoff
+signoff:
+	@failed=0; \
+	$(MAKE) LEVEL=uoc_bank final || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_train final || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) checks || failed=$$((failed + 1)); \
+	echo "signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+# hand-off views of every level: GDS, LEF, Liberty a corner, netlist, parasitics and constraints
+HANDOFF_DIR := build/handoff
+handoff:
+	$(MAKE) LEVEL=uoc_bank final
+	$(MAKE) LEVEL=uoc_train final
+	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+	  cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
+	  cp build/$$level/final_views/$$level.lef build/$$level/final_views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
+	done
+	@ls -R $(HANDOFF_DIR)
+
 # equivalence of the placed netlist with the source, in the real path of the build folder
 eqcheck: $(LEVEL_DIR)/5_place.odb
 	NETLIST=$(LEVEL_DIR)/5_place_function.v $(PNR_RUN) -log $(LEVEL_DIR)/logs/netlist.log flow/common/netlist.tcl > /dev/null

@@ -6,6 +6,11 @@ write_db $env(LEVEL_DIR)/final.odb
 write_def $env(LEVEL_DIR)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $env(LEVEL_DIR)/final.v
 
+# parasitics for the hand-off and flat timing
+source $env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(LEVEL_DIR)/final.spef
+
 # cells and utilization
 set cells 0
 set fill 0
