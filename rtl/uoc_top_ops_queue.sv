@@ -92,9 +92,20 @@ module uoc_top_ops_queue
   // ring
   // Every write is copied into the free entry at write_pointer, even one that goes straight to the
   // head, so that the entry enables never wait for ops_ready. Only the pointer takes it or not.
-  always_ff @(posedge clk) begin
-    if (write) begin
-      store[write_pointer] <= entry;
+  // Each entry has a clock gate on exactly its write enable, because the ring's 3,950 flops on
+  // the free clock took 4.3 mW of the top's 10 mW when idle.
+  for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_store
+    logic entry_clk;
+
+    uoc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(write && write_pointer == POINTER_BITS'(index)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      store[index] <= entry;
     end
   end
 
