@@ -15,7 +15,8 @@ CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)/vie
 .PHONY: check-cases check-cases-layout
 
 # Every check runs even after a failure, so that one run shows all that fails.
-CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-timing
+CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-timing \
+  check-scan check-idle-power
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -24,7 +25,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-layout check-cases-rtl check-cases-flat
+check-cases: check-cases-layout check-cases-rtl check-cases-flat check-cases-scan check-cases-power
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -140,3 +141,79 @@ check-flat-timing:
 .PHONY: check-cases-flat
 check-cases-flat:
 	@$(call flat_run,func,SS,$(CASES)/top_func_tight_uncertainty.sdc,case_tight_uncertainty,--fail)
+
+# Gate-level runs read the netlists of FLAT_DIR with the kit's cell models, in a run-time copy
+# that adds the LVT names, and the project's memory models.
+CELL_MODELS := $(CHECK_DIR)/cell_models.v
+MEMORY_MODELS := $(wildcard models/fakeram*.sv)
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@ > /dev/null
+
+# scan shift through every chain, with the partitions' netlists read beside the top's
+.PHONY: check-scan check-cases-scan
+check-scan: $(CELL_MODELS)
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  netlists="--netlist $(FLAT_DIR)/$$level.v"; \
+	  [ $$level = uoc_top ] && netlists="$$netlists --netlist $(FLAT_DIR)/uoc_bank.v --netlist $(FLAT_DIR)/uoc_train.v"; \
+	  $(CHECK_RUN) scan $(CHECK_DIR)/logs/scan_$$level.log python3 scripts/check_scan.py --level $$level \
+	    --work $(CHECK_DIR)/scan/$$level --sim tools/sim_gates.sh $$netlists $(CELL_MODELS) $(MEMORY_MODELS) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# A bad case is the bank's netlist edited by a sed script of the cases, and what its failure
+# must name.
+SCAN_CASES := bank_scan_cut:short bank_scan_gate_closed:pattern
+check-cases-scan: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/cases; \
+	failed=0; \
+	for entry in $(SCAN_CASES); do \
+	  name=$${entry%%:*}; \
+	  sed -f $(CASES)/$$name.sed $(FLAT_DIR)/uoc_bank.v > $(CHECK_DIR)/cases/$$name.v; \
+	  $(CHECK_RUN) --fail --naming $${entry#*:} scan $(CHECK_DIR)/cases/$$name.log python3 scripts/check_scan.py \
+	    --level uoc_bank --work $(CHECK_DIR)/cases/$$name --sim tools/sim_gates.sh --netlist $(CHECK_DIR)/cases/$$name.v \
+	    $(CELL_MODELS) $(MEMORY_MODELS) || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# idle standard-cell power against the loaded power of the workload test, at the typical corner
+POWER_LIMIT := 15
+POWER_INSTANCES_uoc_bank := dut/u_bank0 dut/u_bank1 dut/u_bank2 dut/u_bank3
+POWER_INSTANCES_uoc_train := dut/u_train
+POWER_INSTANCES_uoc_top := dut
+POWER_VIEWS := $(if $(filter final,$(CHECK_STAGE)),final_views,views)
+POWER_PARTITION_LIBS := $(foreach partition,uoc_bank uoc_train,build/$(partition)/$(POWER_VIEWS)/$(partition)_SS.lib)
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# $(1) level, $(2) netlist, $(3) work folder, $(4) log, $(5) --fail and what a bad case must name
+define power_run
+	$(CHECK_RUN) $(5) idle_power $(4) python3 scripts/check_power.py --level $(1) \
+	  --instances "$(POWER_INSTANCES_$(1))" --netlist $(2) --spef $(FLAT_DIR)/$(1).spef \
+	  --sdc constraints/$(1).func.sdc --libs "$(call flat_libs,TT) $(if $(filter uoc_top,$(1)),$(POWER_PARTITION_LIBS))" \
+	  --rtl "$(filter-out rtl/$(1).sv,$(DESIGN_RTL))" --bench "$(BENCH_FILES)" \
+	  --models "$(MEMORY_MODELS) $(CELL_MODELS)" --sim tools/sim_gates.sh --timer "$(PNR_RUN)" \
+	  $(6) --work $(3)
+endef
+
+# Each level is measured, and the limit is judged on the total of all levels.
+POWER_SUMMARIES = $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/power/$(level).json)
+.PHONY: check-idle-power check-cases-power
+check-idle-power: $(CELL_MODELS)
+	@failed=0; \
+	$(foreach level,$(CHECK_LEVELS),rm -f $(CHECK_DIR)/power/$(level).json; \
+	  $(call power_run,$(level),$(FLAT_DIR)/$(level).v,$(CHECK_DIR)/power/$(level),$(CHECK_DIR)/logs/idle_power_$(level).log,,--summary $(CHECK_DIR)/power/$(level).json) \
+	  || failed=$$((failed + 1));) \
+	$(CHECK_RUN) idle_power $(CHECK_DIR)/logs/idle_power_total.log python3 scripts/check_power_total.py $(POWER_LIMIT) $(POWER_SUMMARIES) \
+	  || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# The training partition with its clock gate held open must fail.
+check-cases-power: $(CELL_MODELS)
+	@mkdir -p $(CHECK_DIR)/cases
+	@sed -f $(CASES)/train_gate_open.sed $(FLAT_DIR)/uoc_train.v > $(CHECK_DIR)/cases/train_gate_open.v
+	@$(call power_run,uoc_train,$(CHECK_DIR)/cases/train_gate_open.v,$(CHECK_DIR)/cases/train_gate_open,$(CHECK_DIR)/cases/train_gate_open.log,--fail --naming limit,--limit $(POWER_LIMIT))
+	@$(CHECK_RUN) --fail --naming limit idle_power $(CHECK_DIR)/cases/power_total.log python3 scripts/check_power_total.py \
+	  $(POWER_LIMIT) $(wildcard $(CASES)/power_total_*.json)

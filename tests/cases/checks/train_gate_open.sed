@@ -1,0 +1,1 @@
+/\\u_clock_gate\.u_icg /,/;/s/\.SE([^)]*)/.SE(1'b1)/
