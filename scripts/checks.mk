@@ -140,7 +140,7 @@ check-flat-timing:
 
 .PHONY: check-cases-flat
 check-cases-flat:
-	@$(call flat_run,func,SS,$(CASES)/top_func_tight_uncertainty.sdc,case_tight_uncertainty,--fail)
+	@$(call flat_run,func,SS,$(CASES)/top_func_tight_uncertainty.sdc,case_tight_uncertainty,--fail --naming "ps over")
 
 # Gate-level runs read the netlists of FLAT_DIR with the kit's cell models, in a run-time copy
 # that adds the LVT names, and the project's memory models.
