@@ -16,8 +16,11 @@ set height [expr {round(sqrt($core_area / 2.0) / $grid) * $grid}]
 set width [expr {2.0 * $height}]
 puts [format "floorplan: training outline %.2f x %.2f um" $width $height]
 
+# The rows stop two rows short of the pin edge. The power grid leaves its M5 straps out of the
+# pin band, and the rails of the two top rows, reached only at their ends, dropped 7% of VDD.
+set pin_band 0.54
 initialize_floorplan -site $SITE -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height]
+  -core_area [list 0 0 $width [expr {$height - $pin_band}]]
 source $TRACKS_TCL
 
 # pins
