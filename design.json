@@ -49,6 +49,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=fill_config",
+      "+test=sets",
       "+test=reset",
       "+test=overflow",
       "+test=hazards",

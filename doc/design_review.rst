@@ -22,8 +22,9 @@ their plusargs.
        of line B over line A then reads back A OR B, and lowering a confidence from 4 to 0 keeps
        bits set.
      - Plain-write models of all four macro types, named as the macros' models at both levels.
-     - bench ``test=fill_config`` (replace a line and hit it), ``test=confidence`` (raise and
-       lower a confidence)
+     - bench ``test=fill_config`` (replace a line and hit it), ``test=sets`` (every set filled
+       past its four ways with tags one bit apart), ``test=confidence`` (raise and lower a
+       confidence)
    * - DR-2
      - serious
      - An ops queue that held only the seven lookups in flight gave at most seven lines in nine

@@ -787,6 +787,12 @@ module uoc_tb;
     retire(8'h01, {112'd0, bits}, 8'h01);
   endtask
 
+  task automatic retire_drain();
+    while (retire_queue.size() > 0) begin
+      tick();
+    end
+  endtask
+
   task automatic retire_idle(int cycles);
     for (int cycle = 0; cycle < cycles; cycle++) begin
       retire(8'h00, 128'd0, 8'h00);
@@ -827,6 +833,15 @@ module uoc_tb;
       fail($sformatf("%s: perf_drop_count %0d, expected %0d", where_text, perf_drop_count, value));
     end
   endtask
+
+  // a lookup of addr queued now will have its confidences compared
+  function automatic void expect_exact(logic [47:0] addr, string what);
+    int set;
+    int way;
+    if (!where(addr, set, way) || !model.known[set][way] || edge_index - last_record_edge[set][way] <= TRAIN_WINDOW) begin
+      fail($sformatf("%s: confidences of %h not known to the model", what, addr));
+    end
+  endfunction
 
   function automatic int probe_confidence(int id, int slot, int predictor);
     return probe_result[id].ops[80*slot + 64 + 3*predictor +: 3];
@@ -1174,6 +1189,70 @@ module uoc_tb;
     wait_quiet(2);
   endtask
 
+  function automatic logic [47:0] tag_addr(int set, logic [39:0] tag);
+    return {tag[39:5], set[7:0], tag[4:0]};
+  endfunction
+
+  // Tags 0 to 3 are all zeros, all ones and the two alternating patterns. Tags 4 to 7 differ
+  // from them in one bit, which walks over the 40 tag bits with the bank set.
+  function automatic logic [39:0] set_tag(int set, int index);
+    logic [39:0] tag;
+    case (index % 4)
+      0: tag = '0;
+      1: tag = '1;
+      2: tag = {10{4'h5}};
+      default: tag = {10{4'ha}};
+    endcase
+    if (index >= 4) begin
+      tag[(set / 4) % 40] = ~tag[(set / 4) % 40];
+    end
+    return tag;
+  endfunction
+
+  task automatic fill_sets(int index);
+    for (int set = 0; set < 256; set++) begin
+      fill_line(tag_addr(set, set_tag(set, index)), 1 + (set + index) % 6, random_ops());
+    end
+  endtask
+
+  task automatic lookup_sets(int count);
+    for (int set = 0; set < 256; set++) begin
+      for (int index = 0; index < count; index++) begin
+        lookup(tag_addr(set, set_tag(set, index)));
+      end
+    end
+  endtask
+
+  // every set of every bank past its four ways, with tags one bit apart
+  task automatic test_sets();
+    lookup_wait_limit = 3;
+
+    // four ways filled, each tag write keeping the other three
+    for (int index = 0; index < 4; index++) begin
+      fill_sets(index);
+    end
+    wait_quiet(2);
+
+    // the neighbours of ways 0 and 1 miss
+    lookup_sets(6);
+    wait_quiet(2);
+
+    // they replace ways 0 and 1 in pointer order
+    fill_sets(4);
+    fill_sets(5);
+    wait_quiet(2);
+    lookup_sets(8);
+    wait_quiet(2);
+
+    // the pointer goes on through ways 2, 3 and 0
+    fill_sets(6);
+    fill_sets(7);
+    fill_sets(0);
+    wait_quiet(2);
+    lookup_sets(8);
+    wait_quiet(2);
+  endtask
+
   // reset alone, in mid-traffic and at the ports' edges
   task automatic traffic(int cycles, int bank_mask, logic [47:0] lines[$]);
     int pick;
@@ -1234,9 +1313,36 @@ module uoc_tb;
     drops_predicted = 0;
   endtask
 
+  // A single reset edge at the transfer of a fill or lookup of addr, or delay edges after it.
+  task automatic reset_behind(bit is_fill, logic [47:0] addr, int delay);
+    if (is_fill) begin
+      fill_line(addr, 6, random_ops());
+    end
+    else begin
+      lookup(addr);
+    end
+    if (delay == 0) begin
+      reset_on_fill = is_fill;
+      reset_on_lookup = !is_fill;
+      while (rst_n) begin
+        tick();
+      end
+    end
+    else begin
+      while (fill_valid || fill_queue.size() > 0 || lookup_valid || lookup_queue.size() > 0) begin
+        tick();
+      end
+      run(delay - 1);
+      rst_n = 1'b0;
+      tick();
+    end
+    rst_n = 1'b1;
+  endtask
+
   task automatic test_reset();
     logic [47:0] lines[$];
     logic [47:0] busy;
+    logic [47:0] target;
     logic [127:0] records;
     int set;
     int way;
@@ -1384,6 +1490,22 @@ module uoc_tb;
     check_first_transfer("fill", first_fill_after_reset);
     lookup(lines[5]);
     wait_quiet(2);
+
+    // one reset edge at each edge of a fill's and a lookup's way through the bank, in every bank
+    for (int delay = 0; delay < 7; delay++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        target = line_addr(4 * (40 + delay) + bank, 1600 + 4 * delay + bank);
+        reset_behind(1, target, delay);
+        run(4);
+        lookup(target);
+        fill_line(target, 3, random_ops());
+        wait_quiet(2);
+        reset_behind(0, target, delay);
+        run(4);
+        lookup(target);
+        wait_quiet(2);
+      end
+    end
   endtask
 
   // all entries but one, with counts of 4 to 7, held under a lookup stream of their bank
@@ -1886,6 +2008,102 @@ module uoc_tb;
     drops_predicted = 0;
   endtask
 
+  // one cycle of records for addr with mixed outcomes over random fields
+  task automatic mixed_records(logic [47:0] addr);
+    logic [127:0] records;
+    int set;
+    int way;
+    void'(where(addr, set, way));
+    for (int lane = 0; lane < 8; lane++) begin
+      records[16*lane +: 16] = record_bits(set, way, random_below(6), random_below(3), chance(65));
+    end
+    retire(8'(1 + random_below(255)), records, 8'hff);
+  endtask
+
+  task automatic lookup_exact(logic [47:0] lines[$], string what);
+    foreach (lines[line]) begin
+      expect_exact(lines[line], what);
+      lookup(lines[line]);
+    end
+  endtask
+
+  // Updates merge into every entry of a buffer held by a lookup stream of its bank. The first 24
+  // updates take entries 0 to 23 and every credit. Refills of the lines in entries 0 to 3 cancel
+  // them, and their four credits carry three merges into each of entries 4 to 23. After a drain,
+  // entries 0 to 3 take four lines that merge with the credits left. Every line is looked up
+  // through its held entry and again from the hint memories.
+  task automatic held_merges(int bank);
+    logic [47:0] held[$];
+    logic [47:0] fresh[$];
+    logic [47:0] busy;
+    longint drops_start;
+    busy = line_addr(bank, 1400 + bank);
+    fill_line(busy, 6, random_ops());
+    for (int line = 0; line < WRITE_BUFFER_DEPTH + 4; line++) begin
+      if (line < WRITE_BUFFER_DEPTH) begin
+        held.push_back(line_addr(4 * (line + 1) + bank, 1404 + 4 * line + bank));
+        fill_line(held[line], 6, random_ops());
+      end
+      else begin
+        fresh.push_back(line_addr(4 * (line + 1) + bank, 1404 + 4 * line + bank));
+        fill_line(fresh[line - WRITE_BUFFER_DEPTH], 6, random_ops());
+      end
+    end
+    wait_quiet(20);
+    drops_start = perf_drop_count;
+    stream = {busy};
+    stream_index = 0;
+    stream_enable = 1;
+    run(12);
+
+    // every entry taken
+    foreach (held[line]) begin
+      mixed_records(held[line]);
+      retire_idle(1);
+    end
+    retire_drain();
+    run(80);
+    for (int line = 0; line < 4; line++) begin
+      fill_line(held[line], 6, random_ops());
+    end
+    run(20);
+
+    // three merges into each of entries 4 to 23, paced by the four credits
+    for (int round = 0; round < 3; round++) begin
+      for (int line = 4; line < WRITE_BUFFER_DEPTH; line++) begin
+        mixed_records(held[line]);
+        retire_idle(3);
+      end
+    end
+    retire_drain();
+    run(100);
+    lookup_exact(held, "held line read through its entry");
+    run(20);
+    stream_enable = 0;
+    wait_quiet(70);
+    lookup_exact(held, "held line after the drain");
+    wait_quiet(2);
+
+    // entries 0 to 3, each merged three times
+    stream_enable = 1;
+    run(12);
+    for (int round = 0; round < 4; round++) begin
+      foreach (fresh[line]) begin
+        mixed_records(fresh[line]);
+        retire_idle(1);
+      end
+    end
+    retire_drain();
+    run(100);
+    lookup_exact(fresh, "fresh line read through its entry");
+    run(20);
+    stream_enable = 0;
+    wait_quiet(70);
+    lookup_exact(fresh, "fresh line after the drain");
+    wait_quiet(2);
+    expect_drops(drops_start, "updates merged in a held buffer");
+  endtask
+
   // the confidence rule, masking and training enable
   task automatic test_confidence();
     logic [47:0] lines[4];
@@ -2188,6 +2406,11 @@ module uoc_tb;
     end
     expect_drops(drops_start, "wrong outcomes in every lane");
 
+    // updates merged into every entry of every bank's buffer
+    for (int bank = 0; bank < 4; bank++) begin
+      held_merges(bank);
+    end
+
     // random runs of records over four lines in four banks
     for (int cycle = 0; cycle < 300; cycle++) begin
       void'(where(lines[cycle / 3 % 4], set, way));
@@ -2299,6 +2522,7 @@ module uoc_tb;
       "workload":    test_workload();
       "random":      test_random();
       "fill_config": test_fill_config();
+      "sets":        test_sets();
       "reset":       test_reset();
       "overflow":    test_overflow();
       "hazards":     test_hazards();
