@@ -1,0 +1,37 @@
+name,figure,value
+uoc_bank,bench_idle_end_ns,6064
+uoc_bank,bench_idle_start_ns,4730
+uoc_bank,bench_lines_per_kcycle,1000
+uoc_bank,bench_load_end_ns,4722
+uoc_bank,bench_load_start_ns,274
+uoc_bank,bench_lookup_latency_cycles,6
+uoc_bank,cell_area_um2,3803.81
+uoc_bank,core_area_um2,19712.2
+uoc_bank,die_area_um2,19712.2
+uoc_bank,excepted_endpoints,0
+uoc_bank,exceptions,2
+uoc_bank,hold_slack_ns,0.008882
+uoc_bank,period_ns,1.111
+uoc_bank,power_mw,33.219
+uoc_bank,setup_slack_ns,0.117418
+uoc_bank,synth_cells,19762
+uoc_bank,timed_endpoints,16856
+uoc_bank,wire_length_um,307368
+uoc_train,bench_idle_end_ns,6064
+uoc_train,bench_idle_start_ns,4730
+uoc_train,bench_lines_per_kcycle,1000
+uoc_train,bench_load_end_ns,4722
+uoc_train,bench_load_start_ns,274
+uoc_train,bench_lookup_latency_cycles,6
+uoc_train,cell_area_um2,4647.65
+uoc_train,core_area_um2,8189.29
+uoc_train,die_area_um2,8258.7
+uoc_train,excepted_endpoints,0
+uoc_train,exceptions,2
+uoc_train,hold_slack_ns,0.010084
+uoc_train,period_ns,1.111
+uoc_train,power_mw,5.12651
+uoc_train,setup_slack_ns,0.039829
+uoc_train,synth_cells,27363
+uoc_train,timed_endpoints,12070
+uoc_train,wire_length_um,238783
