@@ -47,7 +47,7 @@ in the run table of figures.
      - 2 and 1
      - 0 and 0
    * - IR drop, VDD and VSS
-     - 0.28% (earlier run)
+     - passed, figure not kept
      - 0.36% and 0.44% (limit 1%)
    * - power, workload at TT
      - 33.25 mW
