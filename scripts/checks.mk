@@ -108,7 +108,7 @@ check-cases-rtl:
 
 # flat timing of the top with every partition copy, in both modes at SS and FF
 # FLAT_DIR holds LEVEL.v and LEVEL.spef for each level. check-flat-estimates fills it from the
-# layouts of CHECK_STAGE with wires estimated from placement, until extracted ones exist.
+# layouts of CHECK_STAGE, with wires extracted where they are routed and else estimated.
 FLAT_DIR ?= $(CHECK_DIR)/flat
 FLAT_INSTANCES := top:uoc_top u_bank0:uoc_bank u_bank1:uoc_bank u_bank2:uoc_bank u_bank3:uoc_bank u_train:uoc_train
 FLAT_SPEFS = $(foreach entry,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(entry))) $(FLAT_DIR)/$(word 2,$(subst :, ,$(entry))).spef)
