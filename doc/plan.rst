@@ -369,8 +369,8 @@ be at most 15% of full load on the sustained workload, because the core keeps th
 while fetch runs from its loop buffer. The partition gates close every bank and the training
 partition when idle, and the top's wide registers load only with a transfer. Each entry of the
 ops queue has a clock gate on its own write enable, since the queue's 3,950 flops on the free
-clock took 4.3 mW of the top's 10 mW when idle (check-idle-power on the top's clock-tree layout
-at b99cc27's parent). Those gates need no proof, because each enable is exactly the one that the
+clock took 4.3 mW of the top's 10 mW when idle (the idle-power check on the top's clock-tree layout
+before the gates, commit 5aa6847). Those gates need no proof, because each enable is exactly the one that the
 RTL gives its entry.
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 2%
