@@ -44,8 +44,10 @@ set west_x $west_column
 set east_x [expr {$west_x + $bank_width + $spine}]
 set spine_center [expr {$west_x + $bank_width + $spine / 2.0}]
 
-# The training pins are on M5, whose tracks repeat every 0.048 um, and rows every 0.054 um.
-set train_x [expr {round(($spine_center - $train_width / 2.0) / 0.432) * 0.432}]
+# The training partition sits under the south-west bank, clear of the spine's south end, so
+# that the south pair's results leave the spine into the open strip under the south-east bank.
+# Its pins are on M5, whose tracks repeat every 0.048 um, and rows every 0.054 um.
+set train_x [expr {round(($west_x + ($bank_width - $train_width) / 2.0) / 0.432) * 0.432}]
 
 # square die
 set height [expr {$north_y + $bank_height + $north_strip}]
@@ -102,6 +104,11 @@ if {$spine_taps == 0} {
 }
 puts "floorplan: $spine_taps taps in the spine rows"
 
+# The east half of the middle channel is kept free of logic by a soft blockage, which repair may
+# still buffer in. Without it, placement filled it with the ops queue's logic and global routing
+# overflowed it.
+create_blockage -region [list $east_x [expr {$south_y + $bank_height}] [expr {$east_x + $bank_width}] $north_y] -soft
+
 # pins
 proc ports_in_order {block patterns} {
   set ordered {}
@@ -154,14 +161,42 @@ set north [ports_in_order $block {lookup_valid lookup_ready rst_n lookup_* clk}]
 set west [ports_in_order $block {fill_type* fill_addr* fill_count* fill_data* fill_ready fill_valid}]
 set east [ports_in_order $block {ops_hit ops_set* ops_way* ops_count* ops_data*}]
 set east [linsert $east [expr {[llength $east] / 2}] ops_valid ops_ready]
-set south [ports_in_order $block {retire_* perf_* scan_*}]
 
 set hub_y [expr {$north_y - $middle_channel / 2.0}]
 set placed 0
 incr placed [place_edge_pins $north north [expr {$spine_center - 20.0}] [expr {$spine_center + 20.0}] $side]
 incr placed [place_edge_pins $west west [expr {$hub_y - 60.0}] [expr {$hub_y + 60.0}] $side]
 incr placed [place_edge_pins $east east [expr {$hub_y - 50.0}] [expr {$hub_y + 50.0}] $side]
-incr placed [place_edge_pins $south south $train_x [expr {$train_x + $train_width}] $side]
+
+# Retirement and the drop count run straight up over the training partition on M7, each from a
+# pin right under the partition pin that it joins, because only the 10 um strip below the
+# partition has layers across, and routes that turned there overflowed it. The scan pins take
+# the edge east of the partition.
+set train [find_partition $block u_train]
+set used_tracks {}
+set straight 0
+foreach name [ports_in_order $block {retire_* perf_*}] {
+  set x ""
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[$iterm getInst] eq $train} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+  if {$x eq ""} {
+    error "floorplan: $name joins no pin of the training partition"
+  }
+  set track [expr {round(($x - 0.016) / 0.064)}]
+  while {$track in $used_tracks} {
+    incr track
+  }
+  lappend used_tracks $track
+  place_pin -pin_name $name -layer M7 -location [list [expr {0.016 + $track * 0.064}] 0.2] -pin_size {0.032 0.4}
+  incr straight
+}
+incr placed $straight
+set south [ports_in_order $block {scan_*}]
+incr placed [place_edge_pins $south south [expr {$train_x + $train_width}] [expr {$train_x + $train_width + 40.0}] $side]
 
 set signal_ports 0
 foreach bterm [$block getBTerms] {
@@ -172,7 +207,7 @@ foreach bterm [$block getBTerms] {
 if {$placed != $signal_ports} {
   error "floorplan: [expr {$signal_ports - $placed}] ports have no planned place"
 }
-puts "floorplan: pins north [llength $north], west [llength $west], east [llength $east], south [llength $south]"
+puts "floorplan: pins north [llength $north], west [llength $west], east [llength $east], south [expr {$straight + [llength $south]}]"
 
 # unit regions
 # A region keeps the registers that match its patterns inside its box, and other cells may
@@ -186,6 +221,63 @@ proc unit_region {block name patterns box} {
     [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
   odb::dbStringProperty_create $region members $patterns
   puts [format "floorplan: region %s %.1f %.1f %.1f %.1f" $name $x1 $y1 $x2 $y2]
+}
+
+# Adds to a region the combinational cells that serve only its registers: the fan-in of their
+# data and enable pins, as far as every load of a cell is such a register or cell. These cells
+# keep their names through the scan swap, so they join the region here.
+proc join_serving_logic {block name} {
+  set region [$block findRegion $name]
+  set patterns [[odb::dbStringProperty_find $region members] getValue]
+  set served {}
+  set queue {}
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        dict set served $inst 1
+        lappend queue $inst
+        break
+      }
+    }
+  }
+  set joined 0
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set cell [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $served $cell]
+            || [[$cell getMaster] isBlock] || [[$cell getMaster] isSequential]} {
+          continue
+        }
+        set only 1
+        foreach out [$cell getITerms] {
+          if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+            continue
+          }
+          if {[llength [[$out getNet] getBTerms]]} {
+            set only 0
+          }
+          foreach load [[$out getNet] getITerms] {
+            if {[$load isInputSignal] && ![dict exists $served [$load getInst]]} {
+              set only 0
+            }
+          }
+        }
+        if {$only} {
+          dict set served $cell 1
+          lappend queue $cell
+          $region addInst $cell
+          incr joined
+        }
+      }
+    }
+  }
+  puts "floorplan: $joined cells join region $name with the registers they serve"
 }
 
 set halo $macro_row_halo
@@ -207,11 +299,18 @@ unit_region $block fill_stage {u_fill.* u_config.*} \
 # turn east, since the spine itself has no room left for them beside the bank inputs' repeaters.
 unit_region $block north_pair {u_steer.north_*} \
   [list $spine_west [expr {$bank_top + $halo}] [expr {$spine_center + 90.0}] $side]
-set train_east [expr {$train_x + $train_width + $halo}]
+set south_pair_x [expr {$spine_center + 30.0 + $halo}]
 unit_region $block south_pair {u_steer.south_*} \
-  [list $train_east [expr {$south_y - 30.0}] [expr {$train_east + 80.0}] [expr {$south_y - $halo}]]
+  [list $south_pair_x [expr {$south_y - 30.0}] [expr {$south_pair_x + 80.0}] [expr {$south_y - $halo}]]
+
+# The ops queue's registers stand in the east column beside the ops pins, and so does the logic
+# that serves them alone. Placement keeps cells that are not members out of a region, so with
+# the registers alone in it, their multiplexers lay against its south edge, where global
+# routing found 5,700 wires to cross 5,100 tracks.
 unit_region $block ops_queue {u_ops_queue.* u_steer.stage_*} \
   [list $column_east [expr {$hub_y - 55.0}] $side [expr {$hub_y + 55.0}]]
+join_serving_logic $block ops_queue
+
 unit_region $block update_channel {u_update.*} \
   [list [expr {$spine_center - 30.0}] [expr {$train_y + $train_height + $halo}] \
     [expr {$spine_center + 30.0}] [expr {$south_y - $halo}]]

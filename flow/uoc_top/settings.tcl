@@ -15,3 +15,23 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
 set scan_chains 4
+
+# scan reorder
+set scan_slice 5.0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_max_skew 20
+set clock_max_slew 45
+set clock_cluster_diameter 50
+set clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set clock_trunk_step 100
+set clock_max_wire 100
+set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_balance_tolerance 6
+set partition_clock_buffer BUFx12f_ASAP7_75t_R
+set clock_hang_lead 80
+set hold_margin 10
+
+# routing
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
