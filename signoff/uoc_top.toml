@@ -17,8 +17,14 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# The layout judged is the final one unless a run names another stage (-D layout=6_cts).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/uoc_top/synth.v"
+def = "build/uoc_top/$layout.def"
+gds = "build/uoc_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -40,8 +46,24 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# The partitions' views are written from their routed layouts. Their flows write the slow and
+# fast views alone, so the typical ones are written by the same view script into the top's
+# build folder, as the run record Top clock tree and routing, section Sign-off, gives.
 [[macro]]
 name = "uoc_bank"
+lef = "build/uoc_bank/final_views/uoc_bank.lef"
+gds = "build/uoc_bank/final.gds"
+lib = { slow = "build/uoc_bank/final_views/uoc_bank_SS.lib", typical = "build/uoc_top/partition_views/uoc_bank_TT.lib", fast = "build/uoc_bank/final_views/uoc_bank_FF.lib" }
 
 [[macro]]
 name = "uoc_train"
+lef = "build/uoc_train/final_views/uoc_train.lef"
+gds = "build/uoc_train/final.gds"
+lib = { slow = "build/uoc_train/final_views/uoc_train_SS.lib", typical = "build/uoc_top/partition_views/uoc_train_TT.lib", fast = "build/uoc_train/final_views/uoc_train_FF.lib" }
+
+# Each partition's supply pins carry its full power, its cells and memories on the workload,
+# at the typical corner. The figures are the power checks of the partitions' own sign-off
+# (signoff/uoc_bank.toml and signoff/uoc_train.toml, power alone) on their routed layouts:
+# 33.22 mW for a bank (27.06 mW of it in the memories) and 5.13 mW for training.
+[power]
+macro_mw = { uoc_bank = 33.22, uoc_train = 5.13 }
