@@ -107,6 +107,8 @@ $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 # gives the fast view the slow clock-to-output. The placed views let the top start early, and
 # the final ones are written from the routed layout.
 VIEW_CORNERS := SS FF
+# Sign-off of the top also reads a typical view of each routed partition.
+FINAL_VIEW_CORNERS := SS TT FF
 define view_run
 	VIEW_CORNER=$(1) VIEW_SDC=$(LEVEL_DIR)/views/view.sdc VIEW_LEF=$(if $(filter SS,$(1)),1,0) \
 	  VIEW_DB=$(2) VIEW_DIR=$(3) VIEW_ROUTED=$(4) \
@@ -147,7 +149,7 @@ $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
 $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final.gds
 	@mkdir -p $(LEVEL_DIR)/views
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
-	$(foreach corner,$(VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))
+	$(foreach corner,$(FINAL_VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))
 
 # every level to GDS, the top on the routed partitions, then sign-off and the own checks
 # Every step runs even after a failure, so that one run shows all that fails.

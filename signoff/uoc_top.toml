@@ -46,20 +46,18 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# The partitions' views are written from their routed layouts. Their flows write the slow and
-# fast views alone, so the typical ones are written by the same view script into the top's
-# build folder, as the run record Top clock tree and routing, section Sign-off, gives.
+# The partitions' views are written from their routed layouts, one session a corner.
 [[macro]]
 name = "uoc_bank"
 lef = "build/uoc_bank/final_views/uoc_bank.lef"
 gds = "build/uoc_bank/final.gds"
-lib = { slow = "build/uoc_bank/final_views/uoc_bank_SS.lib", typical = "build/uoc_top/partition_views/uoc_bank_TT.lib", fast = "build/uoc_bank/final_views/uoc_bank_FF.lib" }
+lib = { slow = "build/uoc_bank/final_views/uoc_bank_SS.lib", typical = "build/uoc_bank/final_views/uoc_bank_TT.lib", fast = "build/uoc_bank/final_views/uoc_bank_FF.lib" }
 
 [[macro]]
 name = "uoc_train"
 lef = "build/uoc_train/final_views/uoc_train.lef"
 gds = "build/uoc_train/final.gds"
-lib = { slow = "build/uoc_train/final_views/uoc_train_SS.lib", typical = "build/uoc_top/partition_views/uoc_train_TT.lib", fast = "build/uoc_train/final_views/uoc_train_FF.lib" }
+lib = { slow = "build/uoc_train/final_views/uoc_train_SS.lib", typical = "build/uoc_train/final_views/uoc_train_TT.lib", fast = "build/uoc_train/final_views/uoc_train_FF.lib" }
 
 # Each partition's supply pins carry its full power, its cells and memories on the workload,
 # at the typical corner. The figures are the power checks of the partitions' own sign-off
