@@ -1,0 +1,78 @@
+Own checks
+==========
+
+The project's own checks (``make checks``) were run on the routed partitions of commit 92f20a1
+and, where a routed top is needed, on the top's clock-tree layout of commit edfc57f with wires
+estimated from placement. The partitions' parasitics were extracted from their routed layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bank
+     - training
+     - top
+   * - SLVT share (at most 35%)
+     - 0 of 28,724 cells
+     - 0 of 35,763 cells
+     - not run, no routed top
+   * - hold-buffer share of cell area
+     - 265 buffers, 0.55% (under 10%)
+     - 203 buffers, 0.38% (under 8%)
+     - not run, no routed top
+   * - utilization
+     - 54.3% (53% target)
+     - 57.1% (56% target)
+     - no target
+   * - scan shift
+     - 893, 893, 893, 892 flops
+     - 730, 730, 730, 727 flops
+     - 5,945, 5,945, 5,945, 5,938 flops, clock-tree netlist
+   * - clock-gate proof
+     - every register holds while the gate is closed
+     - every register holds while the gate is closed
+     - the ops queue's gates use exactly the RTL's enables
+   * - four-state reset
+     - through the top
+     - through the top
+     - no control output unknown after reset
+
+Idle power
+----------
+
+Each level's netlist ran the workload test, and the timer summed its standard cells, clock
+tree included, at the typical corner over the loaded (274 to 4,722 ns) and idle (4,730 to
+6,064 ns) windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - loaded
+     - idle
+     - share
+   * - each bank
+     - 7.83 to 7.99 mW
+     - 0.35 to 0.38 mW
+     - 4.4 to 4.8%
+   * - training
+     - 6.93 mW
+     - 0.38 mW
+     - 5.5%
+   * - top, own cells
+     - 24.87 mW
+     - 3.95 mW
+     - 15.9%
+   * - whole cache
+     - 63.55 mW
+     - 5.76 mW
+     - 9.1% (limit 15%)
+
+Before the ops queue's entries were gated (commit b99cc27), the top idled at 10.0 mW of
+27.1 mW (36.9%) and the cache at about 18%, over the limit. The top's share is still the
+highest, because its clock tree and the registers outside the queue stay on the free clock.
+
+Not yet run: flat timing across the levels and the top's SLVT, hold-buffer and final scan and
+power figures, which all need the routed top. Simulation has zero delay, so glitch power is
+missing from both windows, and unknown values (3 to 13% of net time in the banks) count no
+toggles.
