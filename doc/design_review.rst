@@ -127,7 +127,8 @@ their plusargs.
        carries several times its own current.
      - The top's analysis loads each partition's supply pins with that partition's power, and
        the total must equal the sum of the levels.
-     - top IR-drop run, not yet run
+     - top IR-drop run with each partition's supply pins loaded (33.22 mW a bank, 5.13 mW
+       training) in the top's sign-off configuration; not yet run, since the top does not route
    * - SR-5
      - serious
      - A ready register that clears at the first reset edge still completes a handshake at that

@@ -1,12 +1,12 @@
 Runs
 ====
 
-Each row is one run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C)
-with ideal clocks, scan flops, the partition clock gates, 5% derates (10% on the macros) and the
-33 ps setup uncertainty in, read from the placement stage's summary. Hold is read at the slow
-corner only until the clock tree exists. Overflow and DRC counts come from global and detailed
-routing, which no run below has reached. Cell counts are placed instances without the macros and
-partitions, taps included.
+Each row is one run that decided something. Placement rows give timing at the slow corner (SS,
+0.63 V, 100 C) with ideal clocks, scan flops, the partition clock gates, 5% derates (10% on the
+macros) and the 33 ps setup uncertainty in, read from the placement stage's summary, and hold at
+the slow corner. Routed rows give sign-off's setup slack at SS and hold slack at FF on extracted
+wires, with the router's overflow and DRC counts. Placement rows count placed instances without
+the macros and partitions, taps included, and routed rows leave out taps and fill as well.
 
 .. list-table::
    :header-rows: 1
@@ -88,3 +88,58 @@ partitions, taps included.
      - 35,686
      - 4,587
      - Placement at 900 MHz
+   * - ``uoc_bank``
+     - 4110940
+     - routing, sign-off
+     - 35.3
+     - 0
+     - 10.0
+     - not read
+     - 2 routing, 1 DRC
+     - not read
+     - not read
+     - Bank sign-off
+   * - ``uoc_train``
+     - 4110940
+     - routing, sign-off
+     - 50.9
+     - 0
+     - 10.6
+     - not read
+     - 1 DRC
+     - not read
+     - not read
+     - Training sign-off
+   * - ``uoc_bank``
+     - 92f20a1
+     - routing, sign-off (PASS)
+     - 117.4
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 28,724
+     - 3,804
+     - Bank sign-off
+   * - ``uoc_train``
+     - 92f20a1
+     - routing, sign-off (PASS)
+     - 39.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 35,763
+     - 4,648
+     - Training sign-off
+   * - ``uoc_top``
+     - edfc57f
+     - clock tree; routing tried
+     - 0.1 (tree, placement wires)
+     - 0
+     - 10.0
+     - 948 H, 664 V
+     - 150,604
+     - not read
+     - not read
+     - Top clock tree and routing
