@@ -157,6 +157,22 @@ the plan (Implementation plan, section Channels and tracks) allow once the banks
 1,070 pins each, the OR gates and the repeaters are in them. No stage script for routing is kept
 for the top, so the common one, which stops at the overflow, stands.
 
+A later global route of the same clock-tree layout (commit edfc57f, signal layers M2 to M7,
+congestion allowed) shows that the shortfall is horizontal. The overflow was 6,046 on M2, 6,068
+on M4 and 6,395 on M6, against 460, 497 and 428 on M3, M5 and M7, and the tightest gcell, at
+(20.5, 224.6) um, asked for 672% of what detailed routing can fill. That is the west mouth of
+the middle channel, where the fill stage in the west column turns its bus east towards the hub.
+Over the partitions only M7, which runs vertically, is free, so every east-west wire of the top
+must pass through the 12 um channels on M2, M4 and M6.
+
+.. code-block:: text
+
+   Layer   Resource    Demand   Usage (%)   Max H / Max V / Total Congestion
+   M2       2766027    382361     13.82%         3 /  0 / 6046
+   M4       2547073    448829     17.62%         4 /  0 / 6068
+   M6       1700785    278879     16.40%         4 /  0 / 6395
+   M7       3792697    376024      9.91%         0 /  2 / 428
+
 Sign-off
 --------
 
