@@ -369,9 +369,10 @@ be at most 15% of full load on the sustained workload, because the core keeps th
 while fetch runs from its loop buffer. The partition gates close every bank and the training
 partition when idle, and the top's wide registers load only with a transfer. Each entry of the
 ops queue has a clock gate on its own write enable, since the queue's 3,950 flops on the free
-clock took 4.3 mW of the top's 10 mW when idle (the idle-power check on the top's clock-tree layout
-before the gates, commit 5aa6847). Those gates need no proof, because each enable is exactly the one that the
-RTL gives its entry.
+clock took 4.3 mW of the top's 10 mW when idle (the idle-power check on the top's clock-tree
+layout before the gates, commit 5aa6847). Those gates need no proof, because each enable is
+exactly the one that the RTL gives its entry. With them the whole cache idles at 9.1% of its
+loaded standard-cell power (record Own checks).
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 2%
 to the top and 1% to each partition. Macro power for that analysis is 3 mW per 256x128 or 64x256
