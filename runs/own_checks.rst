@@ -72,7 +72,30 @@ Before the ops queue's entries were gated (commit b99cc27), the top idled at 10.
 27.1 mW (36.9%) and the cache at about 18%, over the limit. The top's share is still the
 highest, because its clock tree and the registers outside the queue stay on the free clock.
 
-Not yet run: flat timing across the levels and the top's SLVT, hold-buffer and final scan and
-power figures, which all need the routed top. Simulation has zero delay, so glitch power is
+Flat timing
+-----------
+
+The top's clock-tree netlist (wires estimated from placement) and the routed partitions'
+netlists and extracted parasitics were timed as one netlist, with propagated clocks, at commit
+edfc57f's layouts. An earlier version of the check timed the placed layouts with ideal clocks,
+which showed nothing of the trees. The slow corner misses setup:
+
+.. code-block:: text
+
+   FAIL flat_timing func SS: setup -64.6 ps, hold 29.7 ps over 196840 cells, propagated clocks
+   PASS flat_timing func FF: setup 172.9 ps, hold 1.9 ps over 196840 cells, propagated clocks
+   PASS flat_timing shift SS: setup 5264.4 ps, hold 29.7 ps over 196840 cells, propagated clocks
+   PASS flat_timing shift FF: setup 5561.9 ps, hold 1.9 ps over 196840 cells, propagated clocks
+
+The worst paths run from ``fill_count[1]`` to the fill stage's ``bank_tag`` registers. Their
+input budget counts from the mean clock arrival over every register of the flat netlist,
+635.7 ps, while the fill stage's registers are clocked at 486.7 ps, and the path carries three
+hold buffers (123 ps) from the clock-tree stage's repair against the top's own mean. The top's
+tree is balanced against the partitions' latency as their views give it, which sits well below
+the arrival that the flat netlist shows for their registers. The check is to be repeated on the
+routed top.
+
+Not yet run: the top's SLVT, hold-buffer and final scan and power figures, which need the
+routed top. Simulation has zero delay, so glitch power is
 missing from both windows, and unknown values (3 to 13% of net time in the banks) count no
 toggles.

@@ -38,6 +38,9 @@ foreach {instance spef} $::env(CHECK_SPEFS) {
     read_spef -path $instance $spef
   }
 }
+# Netlists with their clock trees are timed with propagated clocks, which the constraints set
+# once the tree is built.
+set ::clock_tree_built [expr {[llength [get_cells -hierarchical -quiet clkbuf_*]] > 0}]
 read_sdc $::env(CHECK_SDC)
 
 # The memories have only a typical view, as in the partitions' own constraints.
@@ -54,7 +57,8 @@ foreach value [list $setup $hold] {
   }
 }
 set cells [llength [get_cells -hierarchical *]]
-set figure [format "%s: setup %.1f ps, hold %.1f ps over %d cells" $label $setup $hold $cells]
+set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
+set figure [format "%s: setup %.1f ps, hold %.1f ps over %d cells, %s clocks" $label $setup $hold $cells $clocks]
 if {$setup < 0 || $hold < 0} {
   puts "FAIL flat_timing $figure"
   exit 1
