@@ -92,8 +92,12 @@ input budget counts from the mean clock arrival over every register of the flat 
 635.7 ps, while the fill stage's registers are clocked at 486.7 ps, and the path carries three
 hold buffers (123 ps) from the clock-tree stage's repair against the top's own mean. The top's
 tree is balanced against the partitions' latency as their views give it, which sits well below
-the arrival that the flat netlist shows for their registers. The check is to be repeated on the
-routed top.
+the arrival that the flat netlist shows for their registers. The flat netlist's clock latency at
+SS runs from 394.9 ps (``u_lookup.fill_ready``) to 700.0 ps (``u_bank3/fill_ops[347]``), a skew
+of 305 ps across the levels. The top hung the banks' clock pins by an insertion delay of 168 ps,
+read from the clock-tree arcs of the bank's timing model, while the bank's own sign-off puts the
+mean arrival of its port registers at 263 ps at SS. The check is to be repeated on the routed
+top.
 
 Not yet run: the top's SLVT, hold-buffer and final scan and power figures, which need the
 routed top. Simulation has zero delay, so glitch power is

@@ -235,3 +235,8 @@ Open points
   tracks with the banks' pins and the OR gates in them, and the route stage needs the partitions'
   pins reachable in global routing.
 * Training's registers are 16 ps late on the top's at the slow corner.
+* The partitions' insertion delay that the tree allows for (168 ps for a bank at SS, from the
+  clock-tree arcs of its timing model) is about 95 ps below the bank's own figure (mean port
+  register arrival 263 ps at SS in its sign-off). Flat timing of this layout with the routed
+  partitions (record Own checks) shows latencies from 394.9 to 700.0 ps and misses setup by
+  64.6 ps at SS. The partitions' measured mean arrival should replace the arcs.
