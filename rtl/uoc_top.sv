@@ -294,6 +294,7 @@ module uoc_top
   uoc_top_steer u_steer (
     .clk(clk),
     .rst_n(rst_n_q),
+    .scan_en(scan_en),
     .token_valid(token_valid),
     .token_set(token_set),
     .token_hint_enable(token_hint_enable),

@@ -3,6 +3,7 @@ module uoc_top_steer
 (
   input  logic                                               clk,
   input  logic                                               rst_n,
+  input  logic                                               scan_en,
 
   input  logic                                               token_valid,
   input  logic [7:0]                                         token_set,
@@ -79,28 +80,47 @@ module uoc_top_steer
   end
 
   // pair registers at the ends of the spine, edge 5
-  // Every bank drives zeros unless it returns a hit, so a pair is an OR.
-  always_ff @(posedge clk) begin
-    if (north_load[0]) begin
-      north_hit <= resp_hit[0] | resp_hit[1];
-      north_way <= resp_way[0] | resp_way[1];
-      north_count <= resp_count[0] | resp_count[1];
+  // Every bank drives zeros unless it returns a hit, so a pair is an OR. Each slice is clocked
+  // through a gate that its load copy opens, so that a register's input is the OR alone, which
+  // stands in the spine beside the two bank pins that it joins and sends one wire to the strip.
+  logic [SLICES-1:0] north_clk;
+  logic [SLICES-1:0] south_clk;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_pair_gate
+    uoc_clock_gate u_north_gate (
+      .clk(clk),
+      .enable(north_load[slice]),
+      .test_enable(scan_en),
+      .gated_clk(north_clk[slice])
+    );
+    uoc_clock_gate u_south_gate (
+      .clk(clk),
+      .enable(south_load[slice]),
+      .test_enable(scan_en),
+      .gated_clk(south_clk[slice])
+    );
+
+    always_ff @(posedge north_clk[slice]) begin
+      north_data[SLICE_BITS*slice +: SLICE_BITS] <=
+          resp_data[0][SLICE_BITS*slice +: SLICE_BITS] | resp_data[1][SLICE_BITS*slice +: SLICE_BITS];
     end
-    if (south_load[0]) begin
-      south_hit <= resp_hit[2] | resp_hit[3];
-      south_way <= resp_way[2] | resp_way[3];
-      south_count <= resp_count[2] | resp_count[3];
+
+    always_ff @(posedge south_clk[slice]) begin
+      south_data[SLICE_BITS*slice +: SLICE_BITS] <=
+          resp_data[2][SLICE_BITS*slice +: SLICE_BITS] | resp_data[3][SLICE_BITS*slice +: SLICE_BITS];
     end
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (north_load[slice]) begin
-        north_data[SLICE_BITS*slice +: SLICE_BITS] <=
-            resp_data[0][SLICE_BITS*slice +: SLICE_BITS] | resp_data[1][SLICE_BITS*slice +: SLICE_BITS];
-      end
-      if (south_load[slice]) begin
-        south_data[SLICE_BITS*slice +: SLICE_BITS] <=
-            resp_data[2][SLICE_BITS*slice +: SLICE_BITS] | resp_data[3][SLICE_BITS*slice +: SLICE_BITS];
-      end
-    end
+  end
+
+  always_ff @(posedge north_clk[0]) begin
+    north_hit <= resp_hit[0] | resp_hit[1];
+    north_way <= resp_way[0] | resp_way[1];
+    north_count <= resp_count[0] | resp_count[1];
+  end
+
+  always_ff @(posedge south_clk[0]) begin
+    south_hit <= resp_hit[2] | resp_hit[3];
+    south_way <= resp_way[2] | resp_way[3];
+    south_count <= resp_count[2] | resp_count[3];
   end
 
   assert property (@(posedge clk) disable iff (!rst_n)
