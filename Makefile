@@ -88,10 +88,10 @@ $(LEVEL_DIR)/4_scan.md5: $(LEVEL_DIR)/3_pdn.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/3_pdn.odb flow/common/scan.tcl flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl $(wildcard flow/$(LEVEL)/place_hook.tcl) flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl,$(STD_LIBS_FF))
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS:.lib=.latency),$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl)
@@ -146,7 +146,10 @@ $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) -- $(GDS_FILES) --empty '$(GDS_EMPTY)' \
 	  > $(LEVEL_DIR)/logs/gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/gds.log; exit 1; }
 
-$(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final.gds
+$(LEVEL_DIR)/final_views.md5: $(LEVEL_DIR)/final.gds FORCE
+	$(call stamp,$(LEVEL_DIR)/final.md5 $(SDC) flow/common/views.tcl)
+
+$(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 	@mkdir -p $(LEVEL_DIR)/views
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
 	$(foreach corner,$(FINAL_VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))

@@ -36,8 +36,18 @@ foreach region [$block getRegions] {
   puts "place: region [$region getName] holds [llength [$region getRegionInsts]] cells"
 }
 
+# A level may place cells of its own first (flow/LEVEL/place_hook.tcl). They are held where it
+# put them while the rest are placed ($held_cells), and then given back to the legalizer.
+set held_cells {}
+if {[file exists $env(FLOW_DIR)/$env(LEVEL)/place_hook.tcl]} {
+  source $env(FLOW_DIR)/$env(LEVEL)/place_hook.tcl
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains
 source $env(FLOW_DIR)/common/stitch.tcl

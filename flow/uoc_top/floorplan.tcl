@@ -294,6 +294,9 @@ unit_region $block lookup_stage {u_lookup.bank_* u_lookup.token_*} \
   [list [expr {$spine_center - 50.0}] [expr {$bank_top + $halo}] $spine_west $side]
 unit_region $block fill_stage {u_fill.* u_config.*} \
   [list 0 [expr {$hub_y - 60.0}] $west_edge [expr {$hub_y + 60.0}]]
+# The fill stage's aligning multiplexers join it too. Left out, they lay in the mouth of the
+# middle channel between the stage's registers, and 880 nets crossed the mouth's 735 tracks.
+join_serving_logic $block fill_stage
 
 # The pair registers stand in the strips just off the ends of the spine, where their results
 # turn east, since the spine itself has no room left for them beside the bank inputs' repeaters.
