@@ -334,7 +334,25 @@ proc partition_lib {master corner} {
   error "cts: no view of $master"
 }
 
+# The partition's mean register arrival behind its clock pin comes from the file that its views
+# step writes beside each timing view. The midpoint of the view's clock tree arcs is printed
+# beside it for comparison.
 proc partition_latency {pin corner slew} {
+  set lib [partition_lib [[[$pin getInst] getMaster] getName] $corner]
+  set file [string map {.lib .latency} $lib]
+  if {![file exists $file]} {
+    error "cts: no register latency $file beside the view $lib"
+  }
+  set channel [open $file]
+  set lines [lsearch -all -inline -not -glob [split [string trim [read $channel]] \n] {#*}]
+  close $channel
+  if {[llength $lines] != 1 || ![string is double -strict [lindex $lines 0]]} {
+    error "cts: $file holds no single latency"
+  }
+  return [lindex $lines 0]
+}
+
+proc partition_arc_midpoint {pin corner slew} {
   lassign [view_latency [partition_lib [[[$pin getInst] getMaster] getName] $corner] $slew] early late
   return [expr {($early + $late) / 2.0}]
 }
@@ -515,19 +533,23 @@ proc delay_to {pin measure target name} {
 # each side and the clock gates get a tap, fed over a trunk of buffers, and the tree is built
 # below the taps.
 lassign [center [$clock_port getBBox]] port_x port_y
-set region_pins [dict create north {} west {} east {} south {} gates {}]
+# The clock gates of each side have a tap of their own. With one tap for the gates of the east
+# column and of both strips, the gated registers came 210 to 380 ps after the other sides' before
+# balancing, and every side was then delayed to them (top registers at 657 ps at the slow corner).
+set region_pins [dict create north {} west {} east {} south {}]
 foreach iterm [$root_net getITerms] {
   if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    dict lappend region_pins gates $iterm
     continue
   }
   lassign [center [$iterm getBBox]] x y
   set distances [list [list north [expr {$bank_y2 - $y}]] [list south [expr {$y - $bank_y1}]] \
     [list west [expr {$x - $bank_x1}]] [list east [expr {$bank_x2 - $x}]]]
-  dict lappend region_pins [lindex [lsort -integer -index 1 $distances] 0 0] $iterm
+  set side [lindex [lsort -integer -index 1 $distances] 0 0]
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    dict lappend region_pins gates_$side $iterm
+  } else {
+    dict lappend region_pins $side $iterm
+  }
 }
 
 set taps {}
@@ -553,7 +575,7 @@ dict for {region pins} $region_pins {
   lappend trunk_buffers $tap
 
   # trunk from the port, along the north strip and down a column, or down the spine
-  switch $region {
+  switch [regsub {^gates_} $region ""] {
     north {set path [list $port_x $port_y $tap_x $tap_y]}
     south {set path [list $port_x $port_y $spine_x $north_y $spine_x $tap_y $tap_x $tap_y]}
     default {set path [list $port_x $port_y $port_x $north_y $tap_x $north_y $tap_x $tap_y]}
@@ -603,7 +625,7 @@ lappend trunk_buffers $root_buffer
 # the rest, so the gates have a region of their own.
 set tree_nets {}
 dict for {region tap} $taps {
-  if {$region ne "gates"} {
+  if {![string match gates* $region]} {
     lappend tree_nets [[[$tap findITerm Y] getNet] getName]
   }
 }
@@ -692,8 +714,8 @@ set register_mean [mean_clock_arrival $clock_name SS]
 foreach {pin buffer} $buffers {
   set arrival [clock_arrival [pin_name $pin] SS]
   set latency [partition_latency $pin SS [pin_slew $pin]]
-  puts [format "cts: %s at %.1f ps, its registers at %.1f ps against the top's %.1f ps (slow corner)" \
-    [pin_name $pin] $arrival [expr {$arrival + $latency}] $register_mean]
+  puts [format "cts: %s at %.1f ps, its registers at %.1f ps against the top's %.1f ps (slow corner; view arcs' midpoint %.1f ps)" \
+    [pin_name $pin] $arrival [expr {$arrival + $latency}] $register_mean [partition_arc_midpoint $pin SS [pin_slew $pin]]]
 }
 
 # The trunk's and the partitions' buffers are legalized with the rest and then kept from the
