@@ -82,7 +82,7 @@ $(PARTITION_LEFS) $(PARTITION_LIBS): FORCE
 	  SDC=constraints/$(word 2,$(subst /, ,$@)).func.sdc $(if $(filter final_views,$(PARTITION_VIEWS)),final,views)
 
 $(LEVEL_DIR)/3_pdn.md5: $(LEVEL_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb flow/common/pdn.tcl flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb $(call stage_script,pdn) flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/4_scan.md5: $(LEVEL_DIR)/3_pdn.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/3_pdn.odb flow/common/scan.tcl flow/$(LEVEL)/settings.tcl)

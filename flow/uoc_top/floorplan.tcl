@@ -77,6 +77,62 @@ foreach {name place} $placements {
   set_macro_halo -macro_name $name -halo [list $macro_row_halo $macro_row_halo $macro_row_halo $macro_row_halo]
 }
 
+# M6 tracks of the south banks
+# The south banks are mirrored in y, and no origin puts both their M4 and their M6 pins on the
+# kit's tracks. The middle channel's width puts the M4 pins on track, and the M6 pins stood
+# 0.024 um off it, where detailed routing left 3,843 of its 4,244 violations (shorts and
+# off-grid wires on M6 at the south half of the spine). South of the middle channel's centre
+# line, M6 has tracks of its own, laid through the south banks' pins; north of it, the kit's.
+proc pin_offset {block inst layer pitch} {
+  foreach iterm [[$block findInst $inst] getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          set bbox [$iterm getBBox]
+          set center [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+          return [expr {$center % $pitch}]
+        }
+      }
+    }
+  }
+  error "floorplan: $inst has no pin on $layer"
+}
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+if {$m6_grid eq "NULL" || [$m6_grid getNumGridPatternsY] != 1} {
+  error "floorplan: M6 has no single track pattern in y to split"
+}
+lassign [$m6_grid getGridPatternY 0] north_origin north_count m6_pitch
+if {[pin_offset $block u_bank0 M6 $m6_pitch] != $north_origin % $m6_pitch} {
+  error "floorplan: the north banks' M6 pins are off the kit's tracks"
+}
+set south_origin [pin_offset $block u_bank2 M6 $m6_pitch]
+if {[pin_offset $block u_bank3 M6 $m6_pitch] != $south_origin} {
+  error "floorplan: the two south banks' M6 pins need different tracks"
+}
+set x_patterns {}
+for {set i 0} {$i < [$m6_grid getNumGridPatternsX]} {incr i} {
+  lappend x_patterns [$m6_grid getGridPatternX $i]
+}
+set split [expr {round(($north_y - $middle_channel / 2.0) * $dbu)}]
+set south_count [expr {($split - $south_origin) / $m6_pitch + 1}]
+set south_last [expr {$south_origin + ($south_count - 1) * $m6_pitch}]
+set north_first [expr {$north_origin + (($south_last + $m6_pitch - $north_origin + $m6_pitch - 1) / $m6_pitch) * $m6_pitch}]
+set north_count [expr {($north_origin + ($north_count - 1) * $m6_pitch - $north_first) / $m6_pitch + 1}]
+odb::dbTrackGrid_destroy $m6_grid
+set m6_grid [odb::dbTrackGrid_create $block $m6]
+foreach pattern $x_patterns {
+  $m6_grid addGridPatternX {*}$pattern
+}
+$m6_grid addGridPatternY $south_origin $south_count $m6_pitch
+$m6_grid addGridPatternY $north_first $north_count $m6_pitch
+puts [format "floorplan: M6 tracks from %.3f um every %.3f um up to %.3f um, then from %.3f um" \
+  [expr {double($south_origin) / $dbu}] [expr {double($m6_pitch) / $dbu}] \
+  [expr {double($south_last) / $dbu}] [expr {double($north_first) / $dbu}]]
+
 # spine taps
 # The spine rows are shorter than the tap step puts taps in, and a cell in them would be out
 # of reach of any tap, so each spine row gets one tap at its middle.
@@ -130,17 +186,42 @@ proc ports_in_order {block patterns} {
 }
 
 # Pins alternate between two layers of the edge's direction and spread evenly from one
-# position along the edge to another.
+# position along the edge to another. Each stands on the nearest track of its layer as the
+# block has them, so that the split M6 tracks serve the pins south of the middle channel too.
+proc nearest_track {layer along edge} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  if {$grid eq "NULL"} {
+    error "floorplan: no tracks on $layer"
+  }
+  set position [expr {round($along * $dbu)}]
+  set best ""
+  set in_y [expr {$edge in {east west}}]
+  set patterns [expr {$in_y ? [$grid getNumGridPatternsY] : [$grid getNumGridPatternsX]}]
+  for {set i 0} {$i < $patterns} {incr i} {
+    lassign [expr {$in_y ? [$grid getGridPatternY $i] : [$grid getGridPatternX $i]}] origin count step
+    set index [expr {max(0, min($count - 1, round(double($position - $origin) / $step)))}]
+    set track [expr {$origin + $index * $step}]
+    if {$best eq "" || abs($track - $position) < abs($best - $position)} {
+      set best $track
+    }
+  }
+  if {$best eq ""} {
+    error "floorplan: no track patterns on $layer"
+  }
+  return [expr {double($best) / $dbu}]
+}
+
 proc place_edge_pins {names edge from to side} {
-  set layers {M4 {0.012 0.048 0.024} M5 {0.012 0.048 0.024} M6 {0.016 0.064 0.032} M7 {0.016 0.064 0.032}}
+  set widths {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
   set pair [expr {$edge in {north south} ? {M5 M7} : {M4 M6}}]
   set step [expr {($to - $from) / [llength $names]}]
   set i 0
   foreach name $names {
     set layer [lindex $pair [expr {$i % 2}]]
-    lassign [dict get $layers $layer] offset pitch width
-    set along [expr {$from + ($i + 0.5) * $step}]
-    set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
+    set width [dict get $widths $layer]
+    set along [nearest_track $layer [expr {$from + ($i + 0.5) * $step}] $edge]
     switch $edge {
       north {place_pin -pin_name $name -layer $layer -location [list $along [expr {$side - 0.2}]] -pin_size [list $width 0.4]}
       south {place_pin -pin_name $name -layer $layer -location [list $along 0.2] -pin_size [list $width 0.4]}

@@ -5,6 +5,8 @@
 # routing found 786 nets against 770 tracks. Here every gate that joins a pin of each bank of a
 # pair stands in the spine row at the height of the two pins, and sends one wire to the strip.
 # The gates are held while the rest are placed ($held_cells), then given back to the legalizer.
+# They are kept from the repairs (dont_touch), whose remapping had rebuilt 191 of them beside
+# the south pair's registers, so that both banks' wires ran the spine again.
 
 set dbu [$block getDbUnitsPerMicron]
 
@@ -132,6 +134,7 @@ foreach {west east} {u_bank0 u_bank1 u_bank2 u_bank3} {
     if {![put_in_spine $gate $y]} {
       error "place_hook: no room in the spine for [$gate getName] at y [expr {$y / $dbu}] um"
     }
+    $gate setDoNotTouch 1
     lappend held_cells $gate
     incr paired
   }
