@@ -23,7 +23,7 @@ module uoc_top_ops_queue
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
 
-  logic [WIDTH-1:0]        store [STORE_DEPTH];
+  logic [STORE_DEPTH-1:0][WIDTH-1:0] store;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   stored;
@@ -94,8 +94,10 @@ module uoc_top_ops_queue
   // head, so that the entry enables never wait for ops_ready. Only the pointer takes it or not.
   // Each entry has a clock gate on exactly its write enable, because the ring's 3,950 flops on
   // the free clock took 4.3 mW of the top's 10 mW when idle.
+  // Each entry is a register of its own, so that the ring reads as registers and not as a memory.
   for (genvar index = 0; index < STORE_DEPTH; index++) begin : g_store
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] slot;
 
     uoc_clock_gate u_entry_gate (
       .clk(clk),
@@ -105,8 +107,10 @@ module uoc_top_ops_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      store[index] <= entry;
+      slot <= entry;
     end
+
+    assign store[index] = slot;
   end
 
   // Pointers and count are worked out for both values of ops_ready, which then selects.

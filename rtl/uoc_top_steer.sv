@@ -31,8 +31,8 @@ module uoc_top_steer
   logic [STAGES-1:0]     stage_valid;
   logic [SLICES-1:0]     north_load;
   logic [SLICES-1:0]     south_load;
-  logic [7:0]            stage_set [STAGES];
-  logic [PREDICTORS-1:0] stage_hint_enable [STAGES];
+  logic [STAGES-1:0][7:0]            stage_set;
+  logic [STAGES-1:0][PREDICTORS-1:0] stage_hint_enable;
   logic                  north_hit;
   logic [1:0]            north_way;
   logic [2:0]            north_count;
