@@ -11,7 +11,7 @@ set ::clock_tree_built $routed
 read_sdc $env(VIEW_SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
