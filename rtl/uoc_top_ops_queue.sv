@@ -35,7 +35,6 @@ module uoc_top_ops_queue
   logic                    store_read;
   logic                    head_load;
   logic [WIDTH-1:0]        head_next;
-  logic                    head_clk;
   logic                    write_if_ready;
   logic                    write_if_waiting;
   logic                    read_if_ready;
@@ -67,26 +66,33 @@ module uoc_top_ops_queue
 
   // The gate also opens in reset, which clears the head's hit, set, way and count so that no
   // control output of the ops port is unknown after reset. The 480 op bits need no reset.
-  uoc_clock_gate u_head_gate (
-    .clk(clk),
-    .enable(head_load || !rst_n),
-    .test_enable(scan_en),
-    .gated_clk(head_clk)
-  );
-
+  // The head has four gates, each beside its quarter of the head. One gate for all 494 bits had
+  // its clock 270 ps ahead of the registers, which left ops_ready 28 ps short of its enable.
   localparam int CONTROL_BITS = 1 + 8 + 2 + 3;
+  localparam int HEAD_SLICES = 4;
+  localparam int HEAD_SLICE_BITS = (WIDTH + HEAD_SLICES - 1) / HEAD_SLICES;
 
-  always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
-      head[WIDTH-1 -: CONTROL_BITS] <= '0;
-    end
-    else begin
-      head[WIDTH-1 -: CONTROL_BITS] <= head_next[WIDTH-1 -: CONTROL_BITS];
-    end
-  end
+  for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_head
+    localparam int LOW = slice * HEAD_SLICE_BITS;
+    localparam int HIGH = (LOW + HEAD_SLICE_BITS < WIDTH ? LOW + HEAD_SLICE_BITS : WIDTH) - 1;
+    logic head_clk;
 
-  always_ff @(posedge head_clk) begin
-    head[WIDTH-CONTROL_BITS-1:0] <= head_next[WIDTH-CONTROL_BITS-1:0];
+    uoc_clock_gate u_head_gate (
+      .clk(clk),
+      .enable(head_load || !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      for (int bit_index = LOW; bit_index <= HIGH; bit_index++) begin
+        if (!rst_n && bit_index >= WIDTH - CONTROL_BITS) begin
+          head[bit_index] <= 1'b0;
+        end else begin
+          head[bit_index] <= head_next[bit_index];
+        end
+      end
+    end
   end
 
   // ring
