@@ -4,6 +4,7 @@ usage: gds.py DEF GDS TOP LYT LEF... -- CELL_GDS... [--empty PATTERN...]
 """
 
 import fnmatch
+import os
 import sys
 
 import klayout.db as db
@@ -20,7 +21,13 @@ def main(argv):
         rest = rest[:rest.index("--empty")]
     cell_gds = rest
 
-    # The technology's LEF paths would count from the DEF's folder, so every LEF is given whole.
+    # The reader takes a relative LEF path from the DEF's folder, and for a macro that it then
+    # misses it makes a dummy without the size that places a mirrored copy. Every path is made
+    # absolute: with relative partition LEFs the top's mirrored banks stood a bank's width off.
+    lefs = [os.path.abspath(path) for path in lefs]
+    missing_lefs = [path for path in lefs if not os.path.isfile(path)]
+    if missing_lefs:
+        sys.exit(f"gds: no LEF {missing_lefs[0]}")
     technology = db.Technology()
     technology.load(lyt)
     options = technology.load_layout_options
