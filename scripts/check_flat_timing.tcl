@@ -56,6 +56,41 @@ foreach value [list $setup $hold] {
     stop "$label: no constrained path"
   }
 }
+# mean clock arrival at each level's flops, a sample of up to 200 a level
+proc mean_arrival {pins} {
+  set step [expr {max(1, [llength $pins] / 200)}]
+  set total 0.0
+  set count 0
+  for {set i 0} {$i < [llength $pins]} {incr i $step} {
+    with_output_to_variable text {report_arrival -digits 3 [lindex $pins $i]}
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set total [expr {$total + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : "none"}]
+}
+set levels [dict create top {}]
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property [get_lib_cells -of_objects $cell] is_sequential] || [string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set level top
+  regexp {^(u_[a-z]+[0-9]*)/} $name -> level
+  dict lappend levels $level $name
+}
+set latencies {}
+dict for {level pins} $levels {
+  set mean [mean_arrival $pins]
+  if {$mean eq "none"} {
+    stop "$label: no clock arrival at the flops of $level"
+  }
+  lappend latencies [format "%s %.1f" $level $mean]
+}
+puts "flat_timing $label: mean flop clock arrival [join $latencies {, }] ps"
+
 set cells [llength [get_cells -hierarchical *]]
 set clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]
 set figure [format "%s: setup %.1f ps, hold %.1f ps over %d cells, %s clocks" $label $setup $hold $cells $clocks]

@@ -15,8 +15,8 @@ CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)/vie
 .PHONY: check-cases check-cases-layout
 
 # Every check runs even after a failure, so that one run shows all that fails.
-CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-timing \
-  check-scan check-idle-power
+CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-estimates \
+  check-flat-timing check-scan check-idle-power
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
