@@ -137,6 +137,43 @@ puts [format "floorplan: M6 tracks from %.3f um every %.3f um up to %.3f um, the
 # The spine rows are shorter than the tap step puts taps in, and a cell in them would be out
 # of reach of any tap, so each spine row gets one tap at its middle.
 cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# west mouth of the middle channel
+# The fill bus turns into the middle channel here. With rows across the mouth, the rails' via
+# stacks to the M5 straps fenced its M2 and M4 tracks, and detailed routing stalled at 170 to
+# 240 violations, all within the mouth. The rows are cut back 6 um into the channel.
+set mouth [list [expr {round(($west_x - $macro_row_halo) * $dbu)}] [expr {round(($south_y + $bank_height) * $dbu)}] \
+  [expr {round(($west_x + 6.0) * $dbu)}] [expr {round($north_y * $dbu)}]]
+lassign $mouth mouth_x0 mouth_y0 mouth_x1 mouth_y1
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $mouth_y0 || [$box yMin] >= $mouth_y1 || [$box xMax] <= $mouth_x0 || [$box xMin] >= $mouth_x1} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($mouth_x0 - $x0) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+  }
+  set east_start [expr {$x0 + (($mouth_x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+  set east_sites [expr {($x1 - $east_start) / $site_width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+  }
+  incr cut
+}
+if {$cut == 0} {
+  error "floorplan: no rows cross the middle channel's west mouth"
+}
+puts "floorplan: $cut rows cut back at the middle channel's west mouth"
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set spine_west [expr {round(($west_x + $bank_width) * $dbu)}]
 set spine_east [expr {round($east_x * $dbu)}]
@@ -160,10 +197,12 @@ if {$spine_taps == 0} {
 }
 puts "floorplan: $spine_taps taps in the spine rows"
 
-# The east half of the middle channel is kept free of logic by a soft blockage, which repair may
-# still buffer in. Without it, placement filled it with the ops queue's logic and global routing
-# overflowed it.
+# Both halves of the middle channel are kept free of logic by soft blockages, which repair may
+# still buffer in. Without them, placement
+# filled the east half with the ops queue's logic, and put 159 of the fill stage's output
+# inverters at the west half's mouth, where global routing overflowed.
 create_blockage -region [list $east_x [expr {$south_y + $bank_height}] [expr {$east_x + $bank_width}] $north_y] -soft
+create_blockage -region [list $west_x [expr {$south_y + $bank_height}] [expr {$west_x + $bank_width}] $north_y] -soft
 
 # pins
 proc ports_in_order {block patterns} {
@@ -373,6 +412,9 @@ unit_region $block slot_control \
   [list 0 [expr {$bank_top - 20.0}] $west_edge $side]
 unit_region $block lookup_stage {u_lookup.bank_* u_lookup.token_*} \
   [list [expr {$spine_center - 50.0}] [expr {$bank_top + $halo}] $spine_west $side]
+# Its multiplexers join it, since left out they lay in the spine, where the lookup bits then
+# crossed the spine's north end three times.
+join_serving_logic $block lookup_stage
 unit_region $block fill_stage {u_fill.* u_config.*} \
   [list 0 [expr {$hub_y - 60.0}] $west_edge [expr {$hub_y + 60.0}]]
 # The fill stage's aligning multiplexers join it too. Left out, they lay in the mouth of the
@@ -395,6 +437,9 @@ unit_region $block ops_queue {u_ops_queue.* u_steer.stage_*} \
   [list $column_east [expr {$hub_y - 55.0}] $side [expr {$hub_y + 55.0}]]
 join_serving_logic $block ops_queue
 
+# The update registers stand under the south-west bank, just west of the spine's south end,
+# beside training's update pins. The south pair's results leave the spine's end eastwards, and
+# with the registers across the spine's end the two flows crossed there.
 unit_region $block update_channel {u_update.*} \
-  [list [expr {$spine_center - 30.0}] [expr {$train_y + $train_height + $halo}] \
-    [expr {$spine_center + 30.0}] [expr {$south_y - $halo}]]
+  [list [expr {$west_x + $bank_width - 60.0}] [expr {$train_y + $train_height + $halo}] \
+    [expr {$west_x + $bank_width - $halo}] [expr {$south_y - $halo}]]
