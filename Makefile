@@ -51,7 +51,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route final views early eqcheck check_floorplan flow_faults test versions tool-names picture clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final views early eqcheck check_floorplan flow_faults test versions tool-names picture clean FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -61,6 +61,7 @@ scan: $(LEVEL_DIR)/4_scan.odb
 place: $(LEVEL_DIR)/5_place.odb
 cts: $(LEVEL_DIR)/6_cts.odb
 route: $(LEVEL_DIR)/7_route.odb
+eco: $(LEVEL_DIR)/8_eco.odb
 
 # synthesis
 $(LEVEL_DIR)/synth.md5: FORCE
@@ -95,6 +96,10 @@ $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl)
+
+# The routing markers that the router leaves are cleared on the routed database.
+$(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE
+	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
@@ -135,8 +140,8 @@ GDS_EMPTY := fakeram*
 
 final: $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final_views/$(TOP).lef
 
-$(LEVEL_DIR)/final.md5: $(LEVEL_DIR)/7_route.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/7_route.odb $(call stage_script,final) flow/common/gds.py,$(GDS_FILES) $(GDS_EMPTY))
+$(LEVEL_DIR)/final.md5: $(LEVEL_DIR)/8_eco.odb FORCE
+	$(call stamp,$(LEVEL_DIR)/8_eco.odb $(call stage_script,final) flow/common/gds.py,$(GDS_FILES) $(GDS_EMPTY))
 
 $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
 	@rm -f $@ $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def

@@ -1,4 +1,4 @@
-read_db $env(LEVEL_DIR)/7_route.odb
+read_db $env(LEVEL_DIR)/8_eco.odb
 set block [ord::get_db_block]
 set report_dir $env(LEVEL_DIR)/reports
 
