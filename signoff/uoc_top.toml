@@ -36,9 +36,9 @@ sdc = ["constraints/uoc_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*", "u_train/scan_in*"]
 stage = "layout"
-reason = "scan flops replace the plain ones and the chains are stitched after global placement"
+reason = "scan flops replace the plain ones and the chains are stitched after global placement; each top chain runs on through the partitions' chains, so their scan inputs are rewired"
 
 [[timing.port]]
 name = "scan_*"
