@@ -35,10 +35,10 @@ name = "shift"
 sdc = ["constraints/uoc_top.shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*", "u_train/scan_in*"]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0, "u_train/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones and the chains are stitched after global placement; each top chain runs on through the partitions' chains, so their scan inputs are rewired"
+reason = "scan flops replace the plain ones and the chains are stitched after global placement; each top chain runs on through the partitions' chains, so the partitions' scan inputs are rewired, and they act only in shift"
 
 [[timing.port]]
 name = "scan_*"
