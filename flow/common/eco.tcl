@@ -24,8 +24,9 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco: [llength $nets] nets at the route's last markers"
 
-# The nets' wires are destroyed and routed again, which cleared a marker that the router's own
-# mending left (finish_route).
+# The nets' wires are destroyed and routed again, which cleared a marker that the router had
+# left at a bank pin. Any marker that the new route leaves fails the stage.
+set left 0
 if {[llength $nets]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   global_route -start_incremental
@@ -43,8 +44,10 @@ if {[llength $nets]} {
   lassign [split $signal_layers -] bottom_layer top_layer
   detailed_route -output_drc $report_dir/8_eco_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
+  set channel [open $report_dir/8_eco_drc.rpt]
+  set left [regexp -all -line {^violation type} [read $channel]]
+  close $channel
 }
-set left [finish_route]
 puts "eco: $left routing markers left"
 if {$left > 0} {
   error "eco: $left routing markers left"

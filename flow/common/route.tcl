@@ -62,7 +62,9 @@ write_db $env(LEVEL_DIR)/7_route.odb
 write_def $env(LEVEL_DIR)/7_route.def
 
 # timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(LEVEL_DIR)/7_route.spef
+read_spef $env(LEVEL_DIR)/7_route.spef
 set summary [open $report_dir/7_route_timing.rpt w]
 foreach corner {SS FF} {
   report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
