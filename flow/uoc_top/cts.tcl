@@ -718,6 +718,50 @@ foreach {pin buffer} $buffers {
     [pin_name $pin] $arrival [expr {$arrival + $latency}] $register_mean [partition_arc_midpoint $pin SS [pin_slew $pin]]]
 }
 
+# A clock buffer whose sinks lie in a unit's region joins that region at their centre. The
+# legalizer keeps other cells out of a region, and had moved a leaf buffer of the ops queue
+# 50 um into the middle channel, where its net reached 88 ps of slew once routed.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set out [$inst findITerm Y]
+  if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sink_x 0
+  set sink_y 0
+  set count 0
+  set regions {}
+  foreach iterm [[$out getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [center [$iterm getBBox]] x y
+    incr sink_x $x
+    incr sink_y $y
+    incr count
+    lappend regions [[$iterm getInst] getRegion]
+  }
+  set regions [lsort -unique $regions]
+  if {$count == 0 || [llength $regions] != 1 || [lindex $regions 0] eq "NULL"} {
+    continue
+  }
+  set region [lindex $regions 0]
+  set x [expr {$sink_x / $count}]
+  set y [expr {$sink_y / $count}]
+  foreach boundary [$region getBoundaries] {
+    if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+      $region addInst $inst
+      $inst setLocation $x $y
+      incr joined
+      break
+    }
+  }
+}
+puts "cts: $joined clock buffers join the region of their sinks"
+
 # The trunk's and the partitions' buffers are legalized with the rest and then kept from the
 # repairs.
 detailed_placement
