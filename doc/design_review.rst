@@ -45,7 +45,8 @@ their plusargs.
        training's credits survived the reset.
      - The partition gate also opens while reset is asserted. The gating proof leaves reset free.
      - bench ``test=reset`` (reset with banks and training idle, lookup and update in the first
-       cycle after); gating proof not yet run
+       cycle after); the clock-gate proof of both partitions with reset left free
+       (``make check-clock-gate``, in CI)
    * - DR-5
      - serious
      - An update for line X was read and its write held back by lookups. A flush and a fill of Y
@@ -66,8 +67,9 @@ their plusargs.
      - Banks drive zeros when idle, facing pairs are ORed in the spine, the banks are mirrored
        about the hub, and the responses leave the spine at its ends.
      - track counts of every cut in the plan; with one update lane per bank the spine's hub cut
-       reached 80%, so each bank pair now shares a lane (70%); global-route congestion of the
-       top not yet run
+       reached 80%, so each bank pair now shares a lane (70%); the top's routing, in which the
+       pair ORs stand in the spine beside their pins and the top routes with no violation
+       (record Top routing)
    * - DR-8
      - serious
      - Macros along three edges of a 135 um bank needed 382.8 um of pin edge where 379.9 um
@@ -79,7 +81,8 @@ their plusargs.
      - A miss read an unwritten way, so the op count and ops were unknown with ``ops_valid``
        high.
      - A miss returns zeros in every field but the hit bit.
-     - bench ``test=fill_config`` (miss fields); four-state reset simulation not yet run
+     - bench ``test=fill_config`` (miss fields); the four-state reset simulation of the top
+       (``make check-reset``, in CI)
    * - DR-10
      - minor
      - Records carry no op count or last flag, so training could not tell when a line was

@@ -1,9 +1,10 @@
 Own checks
 ==========
 
-The project's own checks (``make checks``) were run on the routed partitions of commit 92f20a1
-and, where a routed top is needed, on the top's clock-tree layout of commit edfc57f with wires
-estimated from placement. The partitions' parasitics were extracted from their routed layouts.
+The project's own checks (``make checks CHECK_STAGE=final``) were run on the routed layouts of
+every level at commit 1e65cda. The partitions' layouts are those that their sign-off runs
+judged. Parasitics were extracted from the routed layouts. One check fails: the top's
+hold-buffer share.
 
 .. list-table::
    :header-rows: 1
@@ -15,27 +16,42 @@ estimated from placement. The partitions' parasitics were extracted from their r
    * - SLVT share (at most 35%)
      - 0 of 28,724 cells
      - 0 of 35,763 cells
-     - not run, no routed top
+     - 0 of 45,131 cells
    * - hold-buffer share of cell area
      - 265 buffers, 0.55% (under 10%)
      - 203 buffers, 0.38% (under 8%)
-     - not run, no routed top
+     - **7,746 buffers, 10.56% (under 8%), fails**
    * - utilization
      - 54.3% (53% target)
      - 57.1% (56% target)
      - no target
-   * - scan shift
+   * - scan shift, routed netlists
      - 893, 893, 893, 892 flops
      - 730, 730, 730, 727 flops
-     - 5,945, 5,945, 5,945, 5,938 flops, clock-tree netlist
+     - 5,945, 5,945, 5,945, 5,938 flops, through the partitions' chains
    * - clock-gate proof
      - every register holds while the gate is closed
      - every register holds while the gate is closed
-     - the ops queue's gates use exactly the RTL's enables
+     - the top's gates use exactly the RTL's enables
    * - four-state reset
      - through the top
      - through the top
-     - no control output unknown after reset
+     - no control output unknown in 24 cycles after 8 reset cycles
+   * - idle standard-cell power
+     - 4.4 to 4.8% (each bank)
+     - 5.5%
+     - 12.0%
+
+Hold buffers
+------------
+
+On the top's layout of ef4594c, 5,103 of its 7,925 hold buffers fed scan inputs of the ops
+queue's ring. The top's chains are stitched along the sides by place alone, so in the east
+column a chain passes from one entry's gated clock to another's at nearly every flop, and every
+such link needs hold padding against the skew between the entries' trees. A change of the
+clock-tree stage that stitches the flops behind each gate together was tried. With it the top's
+global route came out 4 gcell edges short in the south half of the spine, so the change was not
+kept, and its hold-buffer count was not measured.
 
 Idle power
 ----------
@@ -60,46 +76,40 @@ tree included, at the typical corner over the loaded (274 to 4,722 ns) and idle 
      - 0.38 mW
      - 5.5%
    * - top, own cells
-     - 24.87 mW
-     - 3.95 mW
-     - 15.9%
+     - 21.29 mW
+     - 2.56 mW
+     - 12.0%
    * - whole cache
-     - 63.55 mW
-     - 5.76 mW
-     - 9.1% (limit 15%)
+     - 59.97 mW
+     - 4.37 mW
+     - 7.3% (limit 15%)
 
-Before the ops queue's entries were gated (commit b99cc27), the top idled at 10.0 mW of
-27.1 mW (36.9%) and the cache at about 18%, over the limit. The top's share is still the
-highest, because its clock tree and the registers outside the queue stay on the free clock.
+On the top's routed layout of ef4594c the check refused to measure, because a leaf clock net of
+the ops queue reached 88.3 ps of slew, which it takes for a layout without its tree. Commit
+1e65cda keeps clock buffers with their sinks, and the worst clock-pin slew at TT is 28.9 ps.
 
 Flat timing
 -----------
 
-The top's clock-tree netlist (wires estimated from placement) and the routed partitions'
-netlists and extracted parasitics were timed as one netlist, with propagated clocks, at commit
-edfc57f's layouts. An earlier version of the check timed the placed layouts with ideal clocks,
-which showed nothing of the trees. The slow corner misses setup:
+The top's routed netlist and the partitions' netlists were timed as one netlist with each
+level's extracted parasitics and propagated clocks. Every mode and corner passes:
 
 .. code-block:: text
 
-   FAIL flat_timing func SS: setup -64.6 ps, hold 29.7 ps over 196840 cells, propagated clocks
-   PASS flat_timing func FF: setup 172.9 ps, hold 1.9 ps over 196840 cells, propagated clocks
-   PASS flat_timing shift SS: setup 5264.4 ps, hold 29.7 ps over 196840 cells, propagated clocks
-   PASS flat_timing shift FF: setup 5561.9 ps, hold 1.9 ps over 196840 cells, propagated clocks
+   PASS flat_timing func SS: setup 19.6 ps, hold 6.2 ps over 195819 cells, propagated clocks
+   PASS flat_timing func FF: setup 268.5 ps, hold 9.1 ps over 195819 cells, propagated clocks
+   PASS flat_timing shift SS: setup 5385.2 ps, hold 6.2 ps over 195819 cells, propagated clocks
+   PASS flat_timing shift FF: setup 5664.6 ps, hold 9.1 ps over 195819 cells, propagated clocks
 
-The worst paths run from ``fill_count[1]`` to the fill stage's ``bank_tag`` registers. Their
-input budget counts from the mean clock arrival over every register of the flat netlist,
-635.7 ps, while the fill stage's registers are clocked at 486.7 ps, and the path carries three
-hold buffers (123 ps) from the clock-tree stage's repair against the top's own mean. The top's
-tree is balanced against the partitions' latency as their views give it, which sits well below
-the arrival that the flat netlist shows for their registers. The flat netlist's clock latency at
-SS runs from 394.9 ps (``u_lookup.fill_ready``) to 700.0 ps (``u_bank3/fill_ops[347]``), a skew
-of 305 ps across the levels. The top hung the banks' clock pins by an insertion delay of 168 ps,
-read from the clock-tree arcs of the bank's timing model, while the bank's own sign-off puts the
-mean arrival of its port registers at 263 ps at SS. The check is to be repeated on the routed
-top.
+On the layout of ef4594c the mean flop clock arrival at SS was 558.5 ps for the top's registers
+and 557.7 to 565.7 ps for every partition copy's. On the top's clock-tree layout of edfc57f the
+same check missed setup by 64.6 ps at SS, with the banks' registers 91 to 102 ps behind the
+top's. Two faults caused it. The partitions' timing views had been written without their
+wires, so the views' clock tree arcs put a bank's registers 168 ps behind its pin, where the
+routed bank has 262 ps. The top's tree also aimed at the midpoint of the arcs' earliest and
+latest sink. The views are now timed on their extracted wires, and the views step writes each
+partition's mean flop latency beside its Liberty file (bank 261.8 ps and training 193.4 ps at
+SS), at which the top's tree aims.
 
-Not yet run: the top's SLVT, hold-buffer and final scan and power figures, which need the
-routed top. Simulation has zero delay, so glitch power is
-missing from both windows, and unknown values (3 to 13% of net time in the banks) count no
-toggles.
+Simulation has zero delay, so glitch power is missing from both power windows, and unknown
+values count no toggles.
