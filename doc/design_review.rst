@@ -131,7 +131,8 @@ their plusargs.
      - The top's analysis loads each partition's supply pins with that partition's power, and
        the total must equal the sum of the levels.
      - top IR-drop run with each partition's supply pins loaded (33.22 mW a bank, 5.13 mW
-       training) in the top's sign-off configuration; not yet run, since the top does not route
+       training) in the top's sign-off run (record Top sign-off): VDD 1.11%, VSS 3.97% against
+       2%, open
    * - SR-5
      - serious
      - A ready register that clears at the first reset edge still completes a handshake at that

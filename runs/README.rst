@@ -143,3 +143,58 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - not read
      - not read
      - Top clock tree and routing
+   * - ``uoc_bank``
+     - ac3a7db
+     - routing, sign-off (PASS), the same layout and figures as 92f20a1
+     - 117.4
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 28,724
+     - 3,804
+     - Bank sign-off
+   * - ``uoc_train``
+     - ac3a7db
+     - routing, sign-off (PASS), the same layout and figures as 92f20a1
+     - 39.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 35,763
+     - 4,648
+     - Training sign-off
+   * - ``uoc_top``
+     - 7ad77fd
+     - routing; views without wires
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+     - Top routing
+   * - ``uoc_top``
+     - ef4594c
+     - routing and ECO; sign-off begun, stopped for the clock fix
+     - 27.0 (routing report)
+     - 0
+     - 8.7
+     - 0
+     - 0
+     - 45,139
+     - 5,928
+     - Top routing
+   * - ``uoc_top``
+     - 1e65cda
+     - routing and ECO, sign-off at 63ba91f
+     - 50.1
+     - 0
+     - 7.1
+     - 0
+     - 0 (sign-off FAIL: ir, electrical, levels)
+     - 45,131
+     - 5,958
+     - Top sign-off
