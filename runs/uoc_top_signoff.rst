@@ -88,4 +88,4 @@ Each stands in ``signoff/pending``.
   hang on their rails alone. The worst VSS drop is at an input buffer on the north edge.
 - Levels. The ECO stage, added after the partitions' sign-off runs, wrote their GDS files again
   with the same layouts, and the check asks for a run of each partition on the files that the
-  top reads.
+  top reads. Both partitions passed again on the present files at 0a35e5f, after this run.
