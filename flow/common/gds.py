@@ -66,6 +66,9 @@ def main(argv):
     write_options = db.SaveLayoutOptions()
     write_options.format = "GDS2"
     write_options.write_context_info = False
+    # No time stamps, so that the same layout always gives the same file: sign-off of the top
+    # judges each partition's GDS by its content.
+    write_options.gds2_write_timestamps = False
     top.write(gds_file, write_options)
     print(f"gds: {gds_file} written with {len(masters)} masters")
 
