@@ -56,7 +56,12 @@ set side [expr {ceil(max($width, $height) / 2.16) * 2.16}]
 puts [format "floorplan: top die %.2f um square, east column %.2f um, north strip %.2f um" \
   $side [expr {$side - $east_x - $bank_width}] [expr {$side - $north_y - $bank_height}]]
 
-initialize_floorplan -site $SITE -die_area [list 0 0 $side $side] -core_area [list 0 0 $side $side]
+# The core stands one row inside the die's north and south edges. With the rows on the edges,
+# half of each edge rail lay outside the die, the grid generator dropped its vias (PDN-0195), and
+# the edge rows' ground hung on the rail alone: 3.97% of drop at an input buffer on the north edge.
+set row_height 0.27
+initialize_floorplan -site $SITE -die_area [list 0 0 $side $side] \
+  -core_area [list 0 $row_height $side [expr {$side - $row_height}]]
 source $TRACKS_TCL
 
 # The banks face each other across the spine. u_bank1 is mirrored about y, u_bank2 about x
@@ -138,42 +143,50 @@ puts [format "floorplan: M6 tracks from %.3f um every %.3f um up to %.3f um, the
 # of reach of any tap, so each spine row gets one tap at its middle.
 cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
+# Rows are cut out of a box in dbu, each crossing row kept on either side of it; returns the
+# number of rows cut.
+proc cut_rows_out {block box} {
+  lassign $box box_x0 box_y0 box_x1 box_y1
+  set cut 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $box_y0 || [$row_box yMin] >= $box_y1 || [$row_box xMax] <= $box_x0 || [$row_box xMin] >= $box_x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set x0 [$row_box xMin]
+    set x1 [$row_box xMax]
+    set y [$row_box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($box_x0 - $x0) / $site_width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
+    }
+    set east_start [expr {$x0 + (($box_x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($x1 - $east_start) / $site_width}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
+    }
+    incr cut
+  }
+  return $cut
+}
+
 # west mouth of the middle channel
 # The fill bus turns into the middle channel here. With rows across the mouth, the rails' via
 # stacks to the M5 straps fenced its M2 and M4 tracks, and detailed routing stalled at 170 to
 # 240 violations, all within the mouth. The rows are cut back 6 um into the channel.
 set mouth [list [expr {round(($west_x - $macro_row_halo) * $dbu)}] [expr {round(($south_y + $bank_height) * $dbu)}] \
   [expr {round(($west_x + 6.0) * $dbu)}] [expr {round($north_y * $dbu)}]]
-lassign $mouth mouth_x0 mouth_y0 mouth_x1 mouth_y1
-set cut 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $mouth_y0 || [$box yMin] >= $mouth_y1 || [$box xMax] <= $mouth_x0 || [$box xMin] >= $mouth_x1} {
-    continue
-  }
-  set site [$row getSite]
-  set site_width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  set y [$box yMin]
-  odb::dbRow_destroy $row
-  set west_sites [expr {($mouth_x0 - $x0) / $site_width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $west_sites $site_width
-  }
-  set east_start [expr {$x0 + (($mouth_x1 - $x0 + $site_width - 1) / $site_width) * $site_width}]
-  set east_sites [expr {($x1 - $east_start) / $site_width}]
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $site_width
-  }
-  incr cut
-}
+set cut [cut_rows_out $block $mouth]
 if {$cut == 0} {
   error "floorplan: no rows cross the middle channel's west mouth"
 }
 puts "floorplan: $cut rows cut back at the middle channel's west mouth"
+
 set tap_master [[ord::get_db] findMaster $tap_cell]
 set spine_west [expr {round(($west_x + $bank_width) * $dbu)}]
 set spine_east [expr {round($east_x * $dbu)}]
