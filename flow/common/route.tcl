@@ -19,11 +19,27 @@ foreach corner {SS FF} {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+# A level that names hold_cells frees them for the hold repair alone: the kit's delay cells give
+# about 1.8 times a small buffer's delay for each unit of area, and a level's share of hold
+# buffers is bounded by area.
+proc hold_cells_free {} {
+  if {[info exists ::hold_cells]} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+proc hold_cells_barred {} {
+  if {[info exists ::hold_cells]} {
+    set_dont_use [get_lib_cells $::hold_cells]
+  }
+}
+
 # repair on global routes
 global_route -start_incremental
 repair_design
 repair_timing -setup
+hold_cells_free
 repair_timing -hold -hold_margin $hold_margin
+hold_cells_barred
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -62,21 +78,30 @@ write_db $env(LEVEL_DIR)/7_route.odb
 write_def $env(LEVEL_DIR)/7_route.def
 
 # timing on extracted wires at both corners
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(LEVEL_DIR)/7_route.spef
-read_spef $env(LEVEL_DIR)/7_route.spef
-set summary [open $report_dir/7_route_timing.rpt w]
-foreach corner {SS FF} {
-  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
-    > $report_dir/7_route_paths_$corner.rpt
-  report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $report_dir/7_route_hold_$corner.rpt
-  set line [format "%s setup wns %.1f ps tns %.1f ps hold wns %.1f ps tns %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
-  puts $summary $line
-  puts "route: $line"
+# The extraction refuses a layout with shorts, so where the router left markers the ECO stage
+# routes their nets again first, and the extraction and reports wait for it.
+set channel [open $report_dir/7_route_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $channel]]
+close $channel
+if {$markers > 0} {
+  puts "route: $markers routing markers left for the ECO stage; no extraction here"
+} else {
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $env(LEVEL_DIR)/7_route.spef
+  read_spef $env(LEVEL_DIR)/7_route.spef
+  set summary [open $report_dir/7_route_timing.rpt w]
+  foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+      > $report_dir/7_route_paths_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 10 -digits 1 > $report_dir/7_route_hold_$corner.rpt
+    set line [format "%s setup wns %.1f ps tns %.1f ps hold wns %.1f ps tns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $summary $line
+    puts "route: $line"
+  }
+  close $summary
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_route_electrical.rpt
+  report_clock_skew -digits 1 > $report_dir/7_route_clock.rpt
+  report_design_area > $report_dir/7_route_area.rpt
 }
-close $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_route_electrical.rpt
-report_clock_skew -digits 1 > $report_dir/7_route_clock.rpt
-report_design_area > $report_dir/7_route_area.rpt
