@@ -119,15 +119,15 @@ if {[dict size $chain_heads] != $scan_chains || [dict size $chain_tails] != $sca
 }
 
 # walk order
-set ring {}
-foreach inst $scan_flops {
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set sides [list [list 0 [expr {$bank_y2 - $y}]] [list 1 [expr {$bank_x2 - $x}]] \
-    [list 2 [expr {$y - $bank_y1}]] [list 3 [expr {$x - $bank_x1}]]]
-  set side [lindex [lsort -integer -index 1 $sides] 0 0]
-  # distance along the walk, in slices of the scan slice width, and across it
+# A flop's place on the walk: its side, its slice along the side and its distance across, which
+# runs the other way in every other slice.
+proc ring_place {x y {side ""}} {
+  global bank_x1 bank_y1 bank_x2 bank_y2 scan_slice dbu
+  if {$side eq ""} {
+    set sides [list [list 0 [expr {$bank_y2 - $y}]] [list 1 [expr {$bank_x2 - $x}]] \
+      [list 2 [expr {$y - $bank_y1}]] [list 3 [expr {$x - $bank_x1}]]]
+    set side [lindex [lsort -integer -index 1 $sides] 0 0]
+  }
   switch $side {
     0 {set along $x; set across $y}
     1 {set along [expr {-$y}]; set across $x}
@@ -136,55 +136,74 @@ foreach inst $scan_flops {
   }
   set slice [expr {int(floor(double($along) / round($scan_slice * $dbu)))}]
   set key [expr {$slice % 2 ? -$across : $across}]
-  lappend ring [list $inst $side $slice $key]
+  return [list $side $slice $key]
 }
-set ring [lsort -integer -index 3 $ring]
-set ring [lsort -integer -index 2 $ring]
-set ring [lsort -integer -index 1 $ring]
 
-# old links off, and the buffers that served them alone out
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sort_ring {ring} {
+  set ring [lsort -integer -index 3 $ring]
+  set ring [lsort -integer -index 2 $ring]
+  return [lsort -integer -index 1 $ring]
+}
+
+set ring {}
 foreach inst $scan_flops {
-  [$inst findITerm SI] disconnect
+  lappend ring [list $inst {*}[ring_place {*}[inst_center $inst]]]
 }
-dict for {chain iterm} $chain_tails {
-  $iterm disconnect
-}
-set removed 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || $inst in $port_buffers} {
-      continue
-    }
-    set out [[$inst findITerm Y] getNet]
-    if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
-      continue
-    }
-    if {$out ne "NULL"} {
-      odb::dbNet_destroy $out
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-    set again 1
-  }
-}
+set ring [sort_ring $ring]
 
-# new links
-set per_chain [expr {int(ceil(double([llength $ring]) / $scan_chains))}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set net [dict get $chain_heads $chain]
-  foreach entry [lrange $ring [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
-    set inst [lindex $entry 0]
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_qn"]
-      [$inst findITerm QN] connect $net
+# Takes the chains' links off, with the buffers that served them alone, and links the flops
+# along the ring, a quarter of it for each chain.
+proc stitch_ring {ring} {
+  global block scan_flops chain_heads chain_tails port_buffers scan_chains
+  foreach inst $scan_flops {
+    [$inst findITerm SI] disconnect
+  }
+  dict for {chain iterm} $chain_tails {
+    $iterm disconnect
+  }
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || $inst in $port_buffers} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]])} {
+        continue
+      }
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
     }
   }
-  [dict get $chain_tails $chain] connect $net
+
+  set per_chain [expr {int(ceil(double([llength $ring]) / $scan_chains))}]
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [dict get $chain_heads $chain]
+    foreach entry [lrange $ring [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_qn"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+    [dict get $chain_tails $chain] connect $net
+  }
+  return $removed
 }
+set removed [stitch_ring $ring]
 puts "cts: [llength $ring] scan flops stitched again along the sides, $removed scan buffers removed"
 
 # scan enable tree
@@ -642,6 +661,52 @@ if {$gates_after != $gates_before} {
   error "cts: $gates_before clock gates before the tree and $gates_after after it"
 }
 
+# scan chains by leaf of the tree
+# Along the ring the chains went from one of the ops queue's gated entries to another at nearly
+# every flop, and the hold repair padded most of those links: 5,272 of 7,086 hold buffers sat on
+# the ops queue's scan inputs, 8.2% of the top's cell area all told. With the tree built, the
+# flops of the units named in scan_leaf_units stay together on the walk with the others of their
+# leaf net: the leaves follow each other in the ring order of their centres, on each side, and
+# each leaf's flops in ring order. Every other flop keeps its own place on the ring; with every
+# flop grouped so, the chains' wire doubled, and the detailed route of the spine's middle failed.
+set leaves {}
+foreach inst $scan_flops {
+  set group [$inst getName]
+  foreach unit $scan_leaf_units {
+    if {[string match $unit.* $group]} {
+      set group [[[$inst findITerm CLK] getNet] getName]
+      break
+    }
+  }
+  dict lappend leaves $group $inst
+}
+set clusters {}
+dict for {leaf insts} $leaves {
+  set by_side {}
+  foreach inst $insts {
+    set place [ring_place {*}[inst_center $inst]]
+    dict lappend by_side [lindex $place 0] [list $inst {*}$place]
+  }
+  dict for {side members} $by_side {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign [inst_center [lindex $member 0]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lassign [ring_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $side] - slice key
+    lappend clusters [list [sort_ring $members] $side $slice $key]
+  }
+}
+set ring {}
+foreach cluster [sort_ring $clusters] {
+  lappend ring {*}[lindex $cluster 0]
+}
+set removed [stitch_ring $ring]
+puts "cts: [llength $ring] scan flops stitched again in [llength $clusters] groups, by leaf of the tree in $scan_leaf_units, $removed scan buffers removed"
+
 set ::clock_tree_built 1
 read_sdc $env(SDC)
 estimate_parasitics -placement
@@ -721,7 +786,86 @@ foreach {pin buffer} $buffers {
 # A clock buffer whose sinks lie in a unit's region joins that region at their centre. The
 # legalizer keeps other cells out of a region, and had moved a leaf buffer of the ops queue
 # 50 um into the middle channel, where its net reached 88 ps of slew once routed.
+# The trunks stay where they were drawn: a trunk buffer, and a wire buffer whose sinks are all
+# of the trunk, had joined the region of the tap that it feeds, which left 160 to 260 um of wire
+# in front of it (214 to 248 ps of slew on the routed top).
+set trunk {}
+foreach buffer [concat $trunk_buffers $partition_buffers] {
+  dict set trunk [$buffer getName] 1
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $trunk [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [lmap iterm [[$out getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    if {[llength $sinks] && [llength [lmap sink $sinks {expr {[dict exists $trunk $sink] ? [continue] : $sink}}]] == 0} {
+      dict set trunk [$inst getName] 1
+      set grown 1
+    }
+  }
+}
+# Passes repeat until none joins, since a buffer's sinks may join in a later pass: a buffer
+# above five leaves of the fill stage stayed out in one pass, and the legalizer put it 150 um
+# away, behind 117 ps of clock delay.
 set joined 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]
+        || [dict exists $trunk [$inst getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sink_x 0
+    set sink_y 0
+    set count 0
+    set regions {}
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [center [$iterm getBBox]] x y
+      incr sink_x $x
+      incr sink_y $y
+      incr count
+      lappend regions [[$iterm getInst] getRegion]
+    }
+    set regions [lsort -unique $regions]
+    if {$count == 0 || [llength $regions] != 1 || [lindex $regions 0] eq "NULL"} {
+      continue
+    }
+    set region [lindex $regions 0]
+    set x [expr {$sink_x / $count}]
+    set y [expr {$sink_y / $count}]
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        $region addInst $inst
+        $inst setLocation $x $y
+        incr joined
+        set again 1
+        break
+      }
+    }
+  }
+}
+puts "cts: $joined clock buffers join the region of their sinks, [dict size $trunk] of the trunks stay"
+
+# A clock buffer that still stands inside a unit's region joins it where it stands, since the
+# legalizer would else push it out.
+set held 0
 foreach inst [$block getInsts] {
   if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
     continue
@@ -730,37 +874,21 @@ foreach inst [$block getInsts] {
   if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  set sink_x 0
-  set sink_y 0
-  set count 0
-  set regions {}
-  foreach iterm [[$out getNet] getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        $region addInst $inst
+        incr held
+        break
+      }
     }
-    lassign [center [$iterm getBBox]] x y
-    incr sink_x $x
-    incr sink_y $y
-    incr count
-    lappend regions [[$iterm getInst] getRegion]
-  }
-  set regions [lsort -unique $regions]
-  if {$count == 0 || [llength $regions] != 1 || [lindex $regions 0] eq "NULL"} {
-    continue
-  }
-  set region [lindex $regions 0]
-  set x [expr {$sink_x / $count}]
-  set y [expr {$sink_y / $count}]
-  foreach boundary [$region getBoundaries] {
-    if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-      $region addInst $inst
-      $inst setLocation $x $y
-      incr joined
+    if {[$inst getRegion] ne "NULL"} {
       break
     }
   }
 }
-puts "cts: $joined clock buffers join the region of their sinks"
+puts "cts: $held clock buffers join the region where they stand"
 
 # The trunk's and the partitions' buffers are legalized with the rest and then kept from the
 # repairs.
@@ -774,7 +902,13 @@ estimate_parasitics -placement
 # setup and hold at both corners
 repair_design
 repair_timing -setup
+if {[info exists hold_cells]} {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

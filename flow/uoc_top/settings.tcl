@@ -18,6 +18,8 @@ set scan_chains 4
 
 # scan reorder
 set scan_slice 5.0
+# units whose flops are stitched by leaf of the clock tree
+set scan_leaf_units {u_ops_queue}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
@@ -32,6 +34,9 @@ set clock_balance_tolerance 6
 set partition_clock_buffer BUFx12f_ASAP7_75t_R
 set clock_hang_lead 80
 set hold_margin 10
+# Delay cells for the hold repair alone: most of the top's hold buffers pad scan links between
+# the ops queue's gated entries, and with buffers alone they took 10.6% of its cell area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # routing
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
