@@ -661,6 +661,88 @@ if {$gates_after != $gates_before} {
   error "cts: $gates_before clock gates before the tree and $gates_after after it"
 }
 
+# A clock buffer whose sinks lie in a unit's region joins that region at their centre. The
+# legalizer keeps other cells out of a region, and had moved a leaf buffer of the ops queue
+# 50 um into the middle channel, where its net reached 88 ps of slew once routed.
+# The trunks stay where they were drawn: a trunk buffer, and a wire buffer whose sinks are all
+# of the trunk, had joined the region of the tap that it feeds, which left 160 to 260 um of wire
+# in front of it (214 to 248 ps of slew on the routed top).
+set trunk {}
+foreach buffer $trunk_buffers {
+  dict set trunk [$buffer getName] 1
+}
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $trunk [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks [lmap iterm [[$out getNet] getITerms] {
+      expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
+    }]
+    if {[llength $sinks] && [llength [lmap sink $sinks {expr {[dict exists $trunk $sink] ? [continue] : $sink}}]] == 0} {
+      dict set trunk [$inst getName] 1
+      set grown 1
+    }
+  }
+}
+# The joins come before the regions are balanced, since a buffer that joins moves to its sinks'
+# centre: made after the balance, they left the regions' mean arrivals 70 ps apart at the slow
+# corner. Passes repeat until none joins, since a buffer's sinks may join in a later pass: a
+# buffer above five leaves of the fill stage stayed out in one pass, and the legalizer put it
+# 150 um away, behind 117 ps of clock delay.
+set joined 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]
+        || [dict exists $trunk [$inst getName]]} {
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sink_x 0
+    set sink_y 0
+    set count 0
+    set regions {}
+    foreach iterm [[$out getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [center [$iterm getBBox]] x y
+      incr sink_x $x
+      incr sink_y $y
+      incr count
+      lappend regions [[$iterm getInst] getRegion]
+    }
+    set regions [lsort -unique $regions]
+    if {$count == 0 || [llength $regions] != 1 || [lindex $regions 0] eq "NULL"} {
+      continue
+    }
+    set region [lindex $regions 0]
+    set x [expr {$sink_x / $count}]
+    set y [expr {$sink_y / $count}]
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+        $region addInst $inst
+        $inst setLocation $x $y
+        incr joined
+        set again 1
+        break
+      }
+    }
+  }
+}
+puts "cts: $joined clock buffers join the region of their sinks, [dict size $trunk] of the trunks stay"
+
 # scan chains by leaf of the tree
 # Along the ring the chains went from one of the ops queue's gated entries to another at nearly
 # every flop, and the hold repair padded most of those links: 5,272 of 7,086 hold buffers sat on
@@ -783,88 +865,9 @@ foreach {pin buffer} $buffers {
     [pin_name $pin] $arrival [expr {$arrival + $latency}] $register_mean [partition_arc_midpoint $pin SS [pin_slew $pin]]]
 }
 
-# A clock buffer whose sinks lie in a unit's region joins that region at their centre. The
-# legalizer keeps other cells out of a region, and had moved a leaf buffer of the ops queue
-# 50 um into the middle channel, where its net reached 88 ps of slew once routed.
-# The trunks stay where they were drawn: a trunk buffer, and a wire buffer whose sinks are all
-# of the trunk, had joined the region of the tap that it feeds, which left 160 to 260 um of wire
-# in front of it (214 to 248 ps of slew on the routed top).
-set trunk {}
-foreach buffer [concat $trunk_buffers $partition_buffers] {
-  dict set trunk [$buffer getName] 1
-}
-set grown 1
-while {$grown} {
-  set grown 0
-  foreach inst [$block getInsts] {
-    if {[dict exists $trunk [$inst getName]] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set out [$inst findITerm Y]
-    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set sinks [lmap iterm [[$out getNet] getITerms] {
-      expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}
-    }]
-    if {[llength $sinks] && [llength [lmap sink $sinks {expr {[dict exists $trunk $sink] ? [continue] : $sink}}]] == 0} {
-      dict set trunk [$inst getName] 1
-      set grown 1
-    }
-  }
-}
-# Passes repeat until none joins, since a buffer's sinks may join in a later pass: a buffer
-# above five leaves of the fill stage stayed out in one pass, and the legalizer put it 150 um
-# away, behind 117 ps of clock delay.
-set joined 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block getInsts] {
-    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]
-        || [dict exists $trunk [$inst getName]]} {
-      continue
-    }
-    set out [$inst findITerm Y]
-    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
-      continue
-    }
-    set sink_x 0
-    set sink_y 0
-    set count 0
-    set regions {}
-    foreach iterm [[$out getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [center [$iterm getBBox]] x y
-      incr sink_x $x
-      incr sink_y $y
-      incr count
-      lappend regions [[$iterm getInst] getRegion]
-    }
-    set regions [lsort -unique $regions]
-    if {$count == 0 || [llength $regions] != 1 || [lindex $regions 0] eq "NULL"} {
-      continue
-    }
-    set region [lindex $regions 0]
-    set x [expr {$sink_x / $count}]
-    set y [expr {$sink_y / $count}]
-    foreach boundary [$region getBoundaries] {
-      if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-        $region addInst $inst
-        $inst setLocation $x $y
-        incr joined
-        set again 1
-        break
-      }
-    }
-  }
-}
-puts "cts: $joined clock buffers join the region of their sinks, [dict size $trunk] of the trunks stay"
-
-# A clock buffer that still stands inside a unit's region joins it where it stands, since the
-# legalizer would else push it out.
+# Any clock buffer that still stands inside a unit's region, the balance, partition and wire
+# buffers made after the joins among them, joins it where it stands, since the legalizer would
+# else push it out.
 set held 0
 foreach inst [$block getInsts] {
   if {[$inst getRegion] ne "NULL" || [$inst isFixed] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
