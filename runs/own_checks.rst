@@ -2,9 +2,10 @@ Own checks
 ==========
 
 The project's own checks (``make checks CHECK_STAGE=final``) were run on the routed layouts of
-every level at commit 1e65cda. The partitions' layouts are those that their sign-off runs
-judged. Parasitics were extracted from the routed layouts. One check fails: the top's
-hold-buffer share.
+every level at commit 1233e67. The partitions' layouts are those that their sign-off runs
+judged again in this round (records Bank sign-off and Training sign-off). Parasitics were extracted from the routed layouts. Every check
+passes. The figures of the earlier run at 1e65cda, where the top's hold-buffer share failed,
+stand in the history of this file.
 
 .. list-table::
    :header-rows: 1
@@ -16,11 +17,11 @@ hold-buffer share.
    * - SLVT share (at most 35%)
      - 0 of 28,724 cells
      - 0 of 35,763 cells
-     - 0 of 45,131 cells
+     - 0 of 39,744 cells
    * - hold-buffer share of cell area
      - 265 buffers, 0.55% (under 10%)
      - 203 buffers, 0.38% (under 8%)
-     - **7,746 buffers, 10.56% (under 8%), fails**
+     - 1,611 buffers, 122.3 of 5,417.5 um2, 2.26% (under 8%)
    * - utilization
      - 54.3% (53% target)
      - 57.1% (56% target)
@@ -40,18 +41,20 @@ hold-buffer share.
    * - idle standard-cell power
      - 4.4 to 4.8% (each bank)
      - 5.5%
-     - 12.0%
+     - 12.8%
 
 Hold buffers
 ------------
 
 On the top's layout of ef4594c, 5,103 of its 7,925 hold buffers fed scan inputs of the ops
-queue's ring. The top's chains are stitched along the sides by place alone, so in the east
-column a chain passes from one entry's gated clock to another's at nearly every flop, and every
-such link needs hold padding against the skew between the entries' trees. A change of the
-clock-tree stage that stitches the flops behind each gate together was tried. With it the top's
-global route came out 4 gcell edges short in the south half of the spine, so the change was not
-kept, and its hold-buffer count was not measured.
+queue's ring, and on a route of b534e1f's working tree 5,272 of 7,086. The top's chains were
+stitched along the sides by place alone, so in the east column a chain passed from one entry's
+gated clock to another's at nearly every flop, and every such link needed hold padding against
+the skew between the entries' trees. Since 48d0ec6 the clock-tree stage stitches the ops
+queue's flops again once the tree is built, leaf by leaf of it, and the hold repair uses the
+kit's delay cells. A stitch of the flops behind each gate (1e65cda's working tree) and one of
+every flop by leaf (48d0ec6's) left the global route short at the spine and the hub, and were
+not kept (record Top routing).
 
 Idle power
 ----------
@@ -76,13 +79,13 @@ tree included, at the typical corner over the loaded (274 to 4,722 ns) and idle 
      - 0.38 mW
      - 5.5%
    * - top, own cells
-     - 21.29 mW
-     - 2.56 mW
-     - 12.0%
+     - 20.70 mW
+     - 2.64 mW
+     - 12.8%
    * - whole cache
-     - 59.97 mW
-     - 4.37 mW
-     - 7.3% (limit 15%)
+     - 59.38 mW
+     - 4.45 mW
+     - 7.5% (limit 15%)
 
 On the top's routed layout of ef4594c the check refused to measure, because a leaf clock net of
 the ops queue reached 88.3 ps of slew, which it takes for a layout without its tree. Commit
@@ -96,10 +99,16 @@ level's extracted parasitics and propagated clocks. Every mode and corner passes
 
 .. code-block:: text
 
-   PASS flat_timing func SS: setup 19.6 ps, hold 6.2 ps over 195819 cells, propagated clocks
-   PASS flat_timing func FF: setup 268.5 ps, hold 9.1 ps over 195819 cells, propagated clocks
-   PASS flat_timing shift SS: setup 5385.2 ps, hold 6.2 ps over 195819 cells, propagated clocks
-   PASS flat_timing shift FF: setup 5664.6 ps, hold 9.1 ps over 195819 cells, propagated clocks
+   PASS flat_timing func SS: setup 36.0 ps, hold 30.7 ps over 190432 cells, propagated clocks
+   PASS flat_timing func FF: setup 258.8 ps, hold 10.5 ps over 190432 cells, propagated clocks
+   PASS flat_timing shift SS: setup 5365.0 ps, hold 30.7 ps over 190432 cells, propagated clocks
+   PASS flat_timing shift FF: setup 5646.3 ps, hold 10.5 ps over 190432 cells, propagated clocks
+
+On the layout of 48d0ec6 the same check failed: func SS setup -0.7 ps and FF hold -3.7 ps, the
+latter on the ops outputs, whose budget counts from the mean arrival of all registers. That
+layout's clock-tree stage had moved 476 clock buffers to their sinks' centres after the regions
+were balanced, which left the partitions' registers 11 to 23 ps after the top's at FF. Commit
+1233e67 makes those moves before the balance (record Top routing).
 
 On the layout of ef4594c the mean flop clock arrival at SS was 558.5 ps for the top's registers
 and 557.7 to 565.7 ps for every partition copy's. On the top's clock-tree layout of edfc57f the

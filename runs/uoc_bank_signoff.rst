@@ -79,3 +79,11 @@ landed between 22 ps behind (``u_data0``) and 90 ps ahead (``u_hint_lo``). Hold 
 at every corner with that spread, but the lead is not the planned one. The DRC deck ran on 45
 of the die's 225 windows, which sign-off draws at random. The macros have no layout and are
 taken as their LEF pins in DRC and LVS.
+
+Repeated runs
+-------------
+
+The whole run was repeated at ac3a7db and 0a35e5f, and again on the working tree that became
+9118ac5, whose GDS files carry no time stamps and whose layout is the same. Each repeat ended
+in SIGNOFF PASS with the figures above; the last reads ``SIGNOFF PASS uoc_bank: 28 passed``,
+one passed check more than the run of 92f20a1 counted.

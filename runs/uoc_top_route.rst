@@ -77,6 +77,71 @@ queue's scan links, was tried twice, with and without region joins that did not 
 buffer. Its global route was 4 gcell edges short in the south half of the spine both times
 (131% at 161.9, 213.2 um), and it was not kept.
 
+Electrical repair, IR drop and hold buffers
+-------------------------------------------
+
+The sign-off run of 63ba91f left three faults of the top's own layout, and the own check of its
+hold buffers failed. The changes below were judged at global and detailed route, one run at a
+time, and are in b2abb92 to 1233e67.
+
+- IR drop. The core reached the die's north and south edges, so half of each edge rail lay
+  outside the die. The grid generator dropped those rails' M2-to-M5 vias (PDN-0195), and the
+  edge rows' ground hung on the rails alone: 3.97% of VSS drop at an input buffer on the north
+  edge. The core now stands one row inside both edges (b2abb92), and the grid log has no
+  PDN-0195.
+- Slew on the clock trunks. A trunk buffer whose only sink was a tap inside a unit's region had
+  joined that region at the tap, which left 160 to 260 um of wire in front of it (214 and 248 ps
+  of slew on the routed top). Trunk buffers and the wire buffers that feed only the trunk now
+  stay where they were drawn (48d0ec6).
+- Slew on the scan enable tree. The clock-tree stage builds the tree on estimated wires, and the
+  later repairs see scan_en as the constant that the functional constraints make it, so 877 SE
+  and tree pins stood over 120 ps at SS after routing. A repair of the tree on global routes,
+  with a quarter of the limit kept in hand, put 1,918 buffers in and left the incremental global
+  route 757 gcell edges short at the hub, and was not kept. The ECO stage now repairs every net
+  on the routed layout's extracted wires, with scan_en free, upsizes the drivers of clock nets
+  over their limit, repairs hold at the fast corner, legalizes only the new and resized cells
+  and routes their nets again, in rounds (b534e1f). On the layout of 48d0ec6 it found 751 pins
+  over their limits and left none after five rounds, with FF hold +12.1 ps and SS setup
+  +33.1 ps on its own extraction.
+- Hold buffers. 5,272 of the 7,086 hold buffers of a route sat on the ops queue's scan inputs,
+  where the chains went from one of its gated entries to another at nearly every flop. The
+  kit's delay cells now serve the hold repair alone, and after the tree is built the ops queue's
+  scan flops are stitched leaf by leaf of the tree, the leaves in the ring order of their
+  centres (48d0ec6). The final layout has 1,659 hold buffers, 2.42% of the top's cell area
+  (own check).
+- Clock buffers outside their region. One pass of the region joins left a buffer above five
+  leaves of the fill stage out of the stage's region, since its sinks joined after it, and the
+  legalizer put it 150 um away (117 ps of clock delay, setup -76 ps after the tree). The joins
+  now repeat until none is left, and a clock buffer still standing inside a region joins it
+  where it stands (48d0ec6).
+- Order of the joins. A buffer that joins moves to its sinks' centre, and the joins were made
+  after the regions had been balanced. On the layout of 48d0ec6 the regions' mean arrivals at
+  the end of the clock-tree stage lay 598 to 668 ps apart at SS, the partitions' registers 11
+  to 23 ps after the top's at FF, and flat timing failed (func SS setup -0.7 ps, FF hold
+  -3.7 ps on the ops outputs, whose budget is counted from the mean of all registers). The joins
+  now follow the tree directly, before any balance; buffers made later join a region only where
+  they stand (1233e67). The regions then end within 17 ps of each other at SS, the banks'
+  registers within 3 ps of the top's and the training partition's 12 ps after, with a mean
+  register arrival of 546 ps at SS against 613 ps before.
+
+The hub, where the fill bus turns from the middle channel into the spine, stays the top's
+tightest place. In the clean route of b534e1f's working tree, 503 nets crossed the middle
+channel's centre line inside the spine, 335 of them fill bus bits bound for two or four banks
+(counted from the routed DEF), and the 12 um square held 888 buffers of the repairs (557 for
+slew, 316 for timing).
+Several other changes tipped it over, and none of them was kept:
+
+- every scan flop, or those of the ops queue, steering and fill stages, stitched by leaf, with
+  the joins made in one pass: incremental global route 19 to 29 gcell edges short at the hub, or
+  detailed routes left with 15 markers there, which rerouting their nets took only to 13;
+- a whole global route after the repairs: stopped short at the hub (GRT-0116), or a clean
+  detailed route whose ECO left 32 clock pins over 60 ps;
+- no rows in the hub: the repairs' buffers moved into the spine's rows, and the first global
+  route of that layout was 3,822 gcell edges short, with 1,577 nets to cross into the south
+  half of the spine over 1,459 tracks;
+- trunk buffers and clock wire repeaters every 70 um instead of 100 um: first global route 3
+  gcell edges short at the hub, for both scan orders.
+
 Results
 -------
 
@@ -157,3 +222,38 @@ read the extracted wires, so its figure is left out.
      - clean
      - 0, and none for the ECO stage
      - +32.7 (FF hold +9.1)
+   * - working tree, b534e1f
+     - core inset, trunks kept, delay cells for hold, scan enable tree repaired on global routes
+     - 757 gcell edges short at the hub after the repairs (GRT-0232)
+     - not run
+     - not run
+   * - working tree, b534e1f
+     - no repair of the tree on global routes
+     - clean
+     - 0; 7,086 hold buffers, 8.23% of cell area
+     - +20.6 (FF hold +6.4)
+   * - working tree, 48d0ec6
+     - every scan flop stitched by leaf
+     - 19 gcell edges short at the hub after the repairs
+     - 2,394 violations, all within 40 um of the hub
+     - not extracted
+   * - working tree, 48d0ec6
+     - no rows in the hub
+     - 3,822 gcell edges short (GRT-0116)
+     - not run
+     - not run
+   * - working tree, 48d0ec6
+     - trunk step 70 um
+     - 3 gcell edges short at the hub (GRT-0116)
+     - not run
+     - not run
+   * - 48d0ec6
+     - as committed, with the ECO stage
+     - clean
+     - 0; 1,659 hold buffers in the final layout, 2.42% of cell area
+     - +39.3 (FF hold +3.0); after the ECO stage +33.1 (FF hold +12.1); flat timing fails
+   * - 1233e67
+     - joins before the balance
+     - clean
+     - 0
+     - +43.9 (FF hold +9.2); after the ECO stage +56.6 (FF hold +11.4); flat timing passes

@@ -68,3 +68,11 @@ Open
 The worst VSS drop, 0.73%, sits on the south edge rail and leaves 0.27 points to the limit.
 The DRC deck ran on 36 of the die's 91 windows. Training's control mutants stand at 16 of 20
 (the bar is 70%); the four survivors in the line table and merge were not examined.
+
+Repeated runs
+-------------
+
+The whole run was repeated at ac3a7db and 0a35e5f, and again on the working tree that became
+9118ac5, whose GDS files carry no time stamps and whose layout is the same. Each repeat ended
+in SIGNOFF PASS with the figures above; the last reads ``SIGNOFF PASS uoc_train: 27 passed``,
+one passed check more than the run of 92f20a1 counted.
