@@ -69,7 +69,9 @@ their plusargs.
      - track counts of every cut in the plan; with one update lane per bank the spine's hub cut
        reached 80%, so each bank pair now shares a lane (70%); the top's routing, in which the
        pair ORs stand in the spine beside their pins and the top routes with no violation
-       (record Top routing)
+       (record Top routing); the hub, where the fill bus turns into the spine, stays the top's
+       tightest place, with 503 nets across the middle channel's centre line inside the spine
+       on a route of b534e1f's working tree (same record)
    * - DR-8
      - serious
      - Macros along three edges of a 135 um bank needed 382.8 um of pin edge where 379.9 um
@@ -131,8 +133,8 @@ their plusargs.
      - The top's analysis loads each partition's supply pins with that partition's power, and
        the total must equal the sum of the levels.
      - top IR-drop run with each partition's supply pins loaded (33.22 mW a bank, 5.13 mW
-       training) in the top's sign-off run (record Top sign-off): VDD 1.11%, VSS 3.97% against
-       2%, open
+       training) in the top's sign-off run (record Top sign-off): VDD 1.11%, VSS 1.10% against
+       2% at 82a26df, since the core stands a row inside the die's edges (VSS 3.97% before)
    * - SR-5
      - serious
      - A ready register that clears at the first reset edge still completes a handshake at that

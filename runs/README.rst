@@ -198,3 +198,14 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 45,131
      - 5,958
      - Top sign-off
+   * - ``uoc_top``
+     - 1233e67
+     - routing and ECO, sign-off at 82a26df
+     - 51.5
+     - 0
+     - 10.8
+     - 0
+     - 0 (sign-off FAIL: clocks, port skew at SS)
+     - 39,744
+     - 5,418
+     - Top sign-off

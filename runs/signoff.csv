@@ -23,18 +23,18 @@ uoc_top,bench_lines_per_kcycle,1000
 uoc_top,bench_load_end_ns,4722
 uoc_top,bench_load_start_ns,274
 uoc_top,bench_lookup_latency_cycles,6
-uoc_top,cell_area_um2,5957.87
-uoc_top,core_area_um2,159680
+uoc_top,cell_area_um2,5417.55
+uoc_top,core_area_um2,159464
 uoc_top,die_area_um2,159680
 uoc_top,excepted_endpoints,0
 uoc_top,exceptions,2
-uoc_top,hold_slack_ns,0.00707
+uoc_top,hold_slack_ns,0.010772
 uoc_top,period_ns,1.111
-uoc_top,power_mw,154.303
-uoc_top,setup_slack_ns,0.050083
+uoc_top,power_mw,153.897
+uoc_top,setup_slack_ns,0.051454
 uoc_top,synth_cells,13626
 uoc_top,timed_endpoints,32286
-uoc_top,wire_length_um,840785
+uoc_top,wire_length_um,831733
 uoc_train,bench_idle_end_ns,6064
 uoc_train,bench_idle_start_ns,4730
 uoc_train,bench_lines_per_kcycle,1000
