@@ -26,3 +26,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+min = 19712
+max = 19713

@@ -75,3 +75,8 @@ min = 1000
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+min = 159679
+max = 159681
