@@ -301,6 +301,68 @@ for Clock-Gated Circuits" (Savoj, Brayton, Een and Mishchenko), reduced to an un
 combinational check that every gated register holds its value whenever the gate is closed, with
 reset left free.
 
+Memory clock lead
+~~~~~~~~~~~~~~~~~
+
+The bank's six macros are clocked ahead of its registers, so that hold at their address and data
+inputs is met by the clock rather than by delay cells on some 1,000 pins. The lead of a macro is
+the registers' mean clock arrival less the arrival at its clock pin. A path from a register into
+a macro loses the lead from its setup slack, a path from a macro's output into a register gains
+it, a path between two macros gains the difference of their leads, and hold at a macro input
+gains the lead at the fast corner. The table gives each macro's slack with no lead, on the placed
+bank of 9118ac5 with ideal clocks (macro hold 50 ps, 10% derate on the macros' typical views,
+hold uncertainty 5 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - setup in, SS
+     - setup out, SS
+     - setup from ``u_tag``, SS
+     - hold in, FF
+   * - ``u_tag``
+     - 270.1 ps
+     - 92.8 ps
+     - 218.8 ps
+     - 18.1 ps
+   * - ``u_data0``
+     - 196.6 ps
+     - 718.3 ps
+     - 147.1 ps
+     - 28.2 ps
+   * - ``u_data1``
+     - 200.8 ps
+     - 732.6 ps
+     - 151.5 ps
+     - 35.6 ps
+   * - ``u_data2``
+     - 276.9 ps
+     - 707.1 ps
+     - 231.1 ps
+     - 4.7 ps
+   * - ``u_hint_hi``
+     - 130.7 ps
+     - 433.9 ps
+     - 179.9 ps
+     - 8.6 ps
+   * - ``u_hint_lo``
+     - 122.7 ps
+     - 354.4 ps
+     - 174.9 ps
+     - 10.0 ps
+
+The hint macros' inputs from the write buffer bound the lead from above. Keeping 40 ps of their
+122.7 ps for the clock tree and the wires that placement does not see leaves at most 80 ps at SS.
+Hold at ``u_data2`` bounds it from below. With the B0 stepping's 10 ps hold uncertainty its 4.7 ps
+become -0.3 ps, and with the 10 ps hold margin that the flow keeps the lead must be about 10 ps at
+FF. The fast corner's insertion delay is about 0.54 of the slow one's (142 ps
+against 262 ps on the routed bank), so this is 20 ps at SS. The tag macro's output path allows
+any lead above -52 ps, and the paths between macros lose at most the 60 ps by which two leads in
+the window can differ, which leaves 87 ps on ``u_data0``. The tree aims every macro at a lead of
+50 ps at SS, and must place each one between 20 and 80 ps at SS and at 10 ps or more at FF. The
+window holds for A0 and B0 alike, since B0 keeps the tree.
+
 Timing budgets
 --------------
 

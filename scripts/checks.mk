@@ -16,7 +16,7 @@ CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)/vie
 
 # Every check runs even after a failure, so that one run shows all that fails.
 CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-estimates \
-  check-flat-timing check-scan check-idle-power
+  check-flat-timing check-scan check-idle-power check-memory-clocks
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -25,7 +25,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-layout check-cases-rtl check-cases-flat check-cases-scan check-cases-power
+check-cases: check-cases-memory-clocks check-cases-layout check-cases-rtl check-cases-flat check-cases-scan check-cases-power
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -217,3 +217,21 @@ check-cases-power: $(CELL_MODELS)
 	@$(call power_run,uoc_train,$(CHECK_DIR)/cases/train_gate_open.v,$(CHECK_DIR)/cases/train_gate_open,$(CHECK_DIR)/cases/train_gate_open.log,--fail --naming limit,--limit $(POWER_LIMIT))
 	@$(CHECK_RUN) --fail --naming limit idle_power $(CHECK_DIR)/cases/power_total.log python3 scripts/check_power_total.py \
 	  $(POWER_LIMIT) $(wildcard $(CASES)/power_total_*.json)
+
+# memory clock lead in the bank, against the window of the plan (Clocks, Memory clock lead)
+.PHONY: check-memory-clocks check-memory-clocks-level check-cases-memory-clocks
+MEMORY_LEAD_WINDOW := 20 80
+MEMORY_FAST_LEAD := 10
+check-memory-clocks:
+	@$(CHECK_MAKE) LEVEL=uoc_bank check-memory-clocks-level
+
+check-memory-clocks-level:
+	@CHECK_ODB=build/$(LEVEL)/$(CHECK_STAGE).odb CHECK_SPEF=build/$(LEVEL)/$(CHECK_STAGE).spef \
+	  CHECK_SDC=constraints/$(LEVEL).func.sdc CHECK_LEAD_WINDOW="$(MEMORY_LEAD_WINDOW)" CHECK_FAST_LEAD=$(MEMORY_FAST_LEAD) \
+	  $(CHECK_RUN) $(CHECK_FAIL) memory_clock_lead $(CHECK_DIR)/logs/memory_clocks_$(LEVEL)$(CHECK_SUFFIX).log \
+	  $(PNR_RUN) scripts/check_memory_clocks.tcl
+
+# A window that no layout of the bank meets must fail.
+check-cases-memory-clocks:
+	@$(CHECK_MAKE) LEVEL=uoc_bank MEMORY_LEAD_WINDOW="$$(cat $(CASES)/memory_lead_window.txt)" \
+	  CHECK_FAIL="--fail --naming 'lead outside'" CHECK_SUFFIX=_case check-memory-clocks-level

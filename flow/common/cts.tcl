@@ -118,61 +118,137 @@ proc net_driver {net} {
 }
 
 # memory clock pins on the tree
-# Each memory gets a buffer of its own on the way from a net of the tree to its clock pin. Every
-# net that arrives early enough is tried, with the buffer at five points between the net's
-# driver and the pin, and the choice that brings the pin nearest the registers' mean less the
-# lead at the slow corner, within the tree's slew aim, is kept. The taps load the tree and make the registers later, so the
-# choice is made twice, the second time against the mean that the first left.
+# Each memory is hung on the tree net nearest its clock pin among those that arrive
+# memory_clock_hang_lead before its target (the registers' mean less memory_clock_lead) at the
+# slow corner, or on the root of its tree, over a chain of buffers every memory_clock_step um
+# that starts at the net's driver and ends at the pin. The delay buffers below then make each
+# pin later, up to its target. Hung on the net and place whose estimate came nearest the target,
+# the data macros, 175 um of wire from the partition gate, took three weak wire repeaters from
+# the wire repair and came 29 ps after the registers' mean.
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc source_place {net} {
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getLocation]
+  }
+  set port [lindex [$net getBTerms] 0]
+  if {$port eq ""} {
+    return {}
+  }
+  set box [$port getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc memory_buffer {pin x y name} {
+  global dbu memory_clock_buffer
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [pin_name $pin]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name
+  set buffer [[net_driver [$pin getNet]] getInst]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  return $buffer
+}
+
 set clock_name [get_name [lindex [all_clocks] 0]]
 set memory_buffers {}
-for {set round 0} {$round < 2 && [llength $memory_pins]} {incr round} {
+if {[llength $memory_pins]} {
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival $clock_name SS]
-  set target [expr {$register_mean - $memory_clock_lead}]
-  puts [format "cts: registers at %.1f ps, memory clocks aimed at %.1f ps (slow corner)" $register_mean $target]
+  set hang_time [expr {$register_mean - $memory_clock_lead - $memory_clock_hang_lead}]
+  puts [format "cts: registers at %.1f ps, memory clocks hung from nets before %.1f ps (slow corner)" $register_mean $hang_time]
+  set step [expr {round($memory_clock_step * $dbu)}]
   foreach {pin root} $memory_pins {
-    set pin_box [$pin getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set buffer [expr {[$pin getNet] eq "NULL" ? "NULL" : [[net_driver [$pin getNet]] getInst]}]
+    lassign [center [$pin getBBox]] pin_x pin_y
     set best {}
     foreach net [tree_nets $root] {
       set driver [net_driver $net]
-      if {$driver eq "NULL" || [$driver getInst] eq $buffer || [clock_arrival [pin_name $driver] SS] >= $target} {
+      if {$net ne $root && ($driver eq "NULL" || [clock_arrival [pin_name $driver] SS] >= $hang_time)} {
         continue
       }
-      lassign [[$driver getInst] getLocation] driver_x driver_y
-      foreach share {0.0 0.25 0.5 0.75 1.0} {
-        set x [expr {round($driver_x + $share * ($pin_x - $driver_x))}]
-        set y [expr {round($driver_y + $share * ($pin_y - $driver_y))}]
-        if {$buffer eq "NULL"} {
-          $pin connect $net
-          insert_buffer -buffer_cell $memory_clock_buffer -load_pins [list [pin_name $pin]] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_clock
-          set buffer [[net_driver [$pin getNet]] getInst]
-          lappend memory_buffers $buffer
-        } else {
-          [$buffer findITerm A] disconnect
-          [$buffer findITerm A] connect $net
-          $buffer setLocation $x $y
-        }
-        estimate_parasitics -placement
-        set slew [expr {max([get_property [get_pins [pin_name [$buffer findITerm A]]] slew_max],
-          [get_property [get_pins [pin_name $pin]] slew_max])}]
-        set miss [expr {abs([clock_arrival [pin_name $pin] SS] - $target) + 10 * max(0.0, $slew - $clock_max_slew)}]
-        if {$best eq "" || $miss < [lindex $best 3]} {
-          set best [list $net $x $y $miss]
-        }
+      set place [source_place $net]
+      if {$place eq ""} {
+        continue
+      }
+      lassign $place x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $net $distance $x $y]
       }
     }
-    if {$buffer eq "NULL"} {
-      error "cts: no net of the tree arrives before [format %.1f $target] ps for [pin_name $pin]"
+    if {$best eq ""} {
+      error "cts: no net of the tree for [pin_name $pin]"
     }
-    lassign $best net x y
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation $x $y
+    lassign $best net distance source_x source_y
+    $pin connect $net
+    set chain [llength $memory_buffers]
+    set front [memory_buffer $pin $pin_x $pin_y memory_clock]
+    lappend memory_buffers $front
+    # chain back along x from the pin's row, then along y to the driver
+    for {set along [expr {$distance - $step}]} {$along >= 0} {set along [expr {$along - $step}]} {
+      set run_y [expr {abs($pin_y - $source_y)}]
+      if {$along <= $run_y} {
+        set x $source_x
+        set y [expr {$source_y + ($pin_y > $source_y ? $along : -$along)}]
+      } else {
+        set x [expr {$source_x + ($pin_x > $source_x ? 1 : -1) * ($along - $run_y)}]
+        set y $pin_y
+      }
+      set front [memory_buffer [$front findITerm A] $x $y memory_clock]
+      lappend memory_buffers $front
+    }
+    puts [format "cts: %s hung from %s, %.1f um away, over %d buffers" [pin_name $pin] [$net getName] \
+      [expr {double($distance) / $dbu}] [expr {[llength $memory_buffers] - $chain}]]
   }
+}
+estimate_parasitics -placement
+
+# memory clock delay
+# Buffers go in front of each memory's own buffer, each of the size whose delay best fits the lag
+# that is left, until the pin is within the balance tolerance of its target.
+proc memory_delay {pin target} {
+  global clock_delay_buffers clock_balance_tolerance dbu
+  set added {}
+  while {[llength $added] < 20} {
+    estimate_parasitics -placement
+    set lag [expr {$target - [clock_arrival [pin_name $pin] SS]}]
+    if {$lag < $clock_balance_tolerance} {
+      break
+    }
+    set front [[net_driver [$pin getNet]] getInst]
+    set input [$front findITerm A]
+    lassign [$front getLocation] x y
+    insert_buffer -buffer_cell [lindex $clock_delay_buffers 0] -load_pins [list [pin_name $input]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name memory_delay
+    set buffer [[net_driver [$input getNet]] getInst]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    set best {}
+    foreach cell $clock_delay_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set miss [expr {abs($target - [clock_arrival [pin_name $pin] SS])}]
+      if {$best eq "" || $miss < [lindex $best 1]} {
+        set best [list $cell $miss]
+      }
+    }
+    if {[lindex $best 1] >= $lag} {
+      set in_net [[$buffer findITerm A] getNet]
+      set out_net [[$buffer findITerm Y] getNet]
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out_net
+      $input connect $in_net
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    lappend added $buffer
+  }
+  return $added
+}
+set register_mean [mean_clock_arrival $clock_name SS]
+foreach {pin root} $memory_pins {
+  lappend memory_buffers {*}[memory_delay $pin [expr {$register_mean - $memory_clock_lead}]]
 }
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival $clock_name SS]

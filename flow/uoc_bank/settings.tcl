@@ -20,7 +20,11 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16
 set clock_max_skew 20
 set clock_max_slew 45
 set memory_clock_lead 50
-set memory_clock_buffer BUFx12f_ASAP7_75t_R
+set memory_clock_hang_lead 100
+set memory_clock_step 100
+set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+set clock_balance_tolerance 6
+set memory_clock_buffer BUFx16f_ASAP7_75t_R
 set hold_margin 10
 
 # routing
