@@ -799,6 +799,39 @@ set clock_name [get_name [lindex [all_clocks] 0]]
 repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
 
+# clock gates sized for their load
+# The tree builder leaves each gate at the size that synthesis gave it. The ops queue's first
+# head gate drove its subtree's first buffer 51 um away, and its output reached 67 ps of slew
+# at the slow corner on estimated wires (72 ps once routed), so the ECO stage after routing
+# upsized it and made its subtree 13 ps earlier than the tree had balanced it. Each gate takes
+# the next size of its kind until its output is within the tree's slew aim.
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+proc size_clock_gates {} {
+  global block clock_gate_sizes clock_max_slew
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICG[^_]*)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size suffix]} {
+      continue
+    }
+    set index [lsearch -exact $clock_gate_sizes $size]
+    if {$index < 0} {
+      error "cts: clock gate [$inst getName] is a $size, which the gate sizes do not list"
+    }
+    set pin [get_pins [pin_name [$inst findITerm GCLK]]]
+    while {[get_property $pin slew_max] > $clock_max_slew && $index < [llength $clock_gate_sizes] - 1} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_gate_sizes $index]_$suffix]
+      estimate_parasitics -placement
+      incr resized
+    }
+    if {[get_property $pin slew_max] > $clock_max_slew} {
+      puts [format "cts: clock gate %s at its largest size, %.1f ps of slew" [$inst getName] [get_property $pin slew_max]]
+    }
+  }
+  return $resized
+}
+puts "cts: [size_clock_gates] clock gate sizes raised for their load"
+
 # balance of the regions
 # Every region is brought to the latest region's mean by buffers in front of its tap.
 set region_sinks {}
@@ -849,6 +882,67 @@ for {set round 0} {$round < 2} {incr round} {
 repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
 balance_regions "after the partitions"
+
+# balance of the gates' subtrees
+# The balance of a gate region brings the mean of all its registers to the other regions', and
+# in the east column that mean is the ops queue's store entries' (3,952 registers). The head's
+# four gates drive smaller subtrees, one level shallower, whose registers drive the queue's
+# output ports: on the routed top their means came 4 to 58 ps before the registers' mean at the
+# slow corner, and port skew failed there. Every gate whose subtree holds port registers is
+# brought, by buffers in front of its clock pin, to the registers' mean over those port
+# registers; the balance runs twice, since the delays move the mean.
+# Port registers: flops that a data input reaches or that reach an output, as the port budgets
+# count them.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+      dict set found [get_full_name $inst] 1
+    }
+  }
+  return $found
+}
+set port_flops [port_registers]
+set gate_ports {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [tree_sinks [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $port_flops [string map {\\ ""} [[$iterm getInst] getName]]]} {
+      lappend pins [pin_name $iterm]
+    }
+  }
+  if {[llength $pins]} {
+    dict set gate_ports [$inst getName] $pins
+  }
+}
+puts "cts: [dict size $port_flops] port registers, [dict size $gate_ports] clock gates with port registers"
+for {set round 0} {$round < 2} {incr round} {
+  estimate_parasitics -placement
+  set register_mean [mean_clock_arrival $clock_name SS]
+  dict for {name pins} $gate_ports {
+    set gate [$block findInst $name]
+    set before [sample_mean $pins]
+    set added [delay_to [$gate findITerm CLK] [list sample_mean $pins] $register_mean gate_balance]
+    lappend trunk_buffers {*}$added
+    puts [format "cts: %s port registers at %.1f ps, %d buffers, now %.1f ps against the registers' %.1f ps (slow corner)" \
+      $name $before [llength $added] [sample_mean $pins] $register_mean]
+  }
+}
+
 set register_mean [mean_clock_arrival $clock_name SS]
 set partition_buffers {}
 foreach {pin buffer} $buffers {
