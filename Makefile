@@ -95,7 +95,7 @@ $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS:.lib=.latency),$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl)
 
 # The routing markers that the router leaves are cleared on the routed database.
 $(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE

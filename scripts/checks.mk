@@ -25,7 +25,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-memory-clocks check-cases-layout check-cases-rtl check-cases-flat check-cases-scan check-cases-power
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-rtl check-cases-flat check-cases-scan check-cases-power
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -235,3 +235,10 @@ check-memory-clocks-level:
 check-cases-memory-clocks:
 	@$(CHECK_MAKE) LEVEL=uoc_bank MEMORY_LEAD_WINDOW="$$(cat $(CASES)/memory_lead_window.txt)" \
 	  CHECK_FAIL="--fail --naming 'lead outside'" CHECK_SUFFIX=_case check-memory-clocks-level
+
+# A global-route short away from every block must fail the route stage's reading of the report.
+.PHONY: check-cases-congestion
+check-cases-congestion:
+	@CHECK_ODB=build/uoc_top/5_place.odb CHECK_REPORT=$(CASES)/congestion_away.rpt \
+	  $(CHECK_RUN) --fail --naming "away from any block" route_congestion $(CHECK_DIR)/logs/congestion_case.log \
+	  $(PNR_RUN) scripts/check_congestion_report.tcl

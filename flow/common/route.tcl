@@ -20,52 +20,7 @@ set block [ord::get_db_block]
 # track an edge at most; any other fails the stage, and detailed routing must clear them.
 file delete $report_dir/7_route_congestion.rpt
 global_route -congestion_report_file $report_dir/7_route_congestion.rpt -allow_congestion
-proc edge_overflow {report} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set reach [expr {0.6 * $dbu}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  # the router writes the report only where it leaves congestion
-  if {![file exists $report]} {
-    return 0
-  }
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  set edges 0
-  foreach {- capacity usage x1 y1 x2 y2} [regexp -all -inline \
-      {capacity:(\d+) usage:(\d+) congestion:\d+\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-    set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
-    set near 0
-    foreach block_box $boxes {
-      lassign $block_box bx1 by1 bx2 by2
-      lassign $box gx1 gy1 gx2 gy2
-      set inside_x [expr {$gx2 > $bx1 - $reach && $gx1 < $bx2 + $reach}]
-      set inside_y [expr {$gy2 > $by1 - $reach && $gy1 < $by2 + $reach}]
-      set on_x [expr {abs($gx1 - $bx1) < $reach || abs($gx2 - $bx2) < $reach || abs($gx2 - $bx1) < $reach || abs($gx1 - $bx2) < $reach}]
-      set on_y [expr {abs($gy1 - $by1) < $reach || abs($gy2 - $by2) < $reach || abs($gy2 - $by1) < $reach || abs($gy1 - $by2) < $reach}]
-      if {$inside_x && $inside_y && ($on_x || $on_y)} {
-        set near 1
-      }
-    }
-    if {!$near || $usage - $capacity > 1} {
-      error "route: global route short at $x1 $y1 $x2 $y2 um (usage $usage, capacity $capacity), away from any block's edge or more than one track"
-    }
-    incr edges
-  }
-  set markers [regexp -all -line {^violation type} $text]
-  if {$markers != $edges} {
-    error "route: $markers congestion markers, $edges of them read"
-  }
-  return $edges
-}
-puts "route: [edge_overflow $report_dir/7_route_congestion.rpt] gcell edges one track short at block edges after global routing"
+puts "route: [edge_overflow $block $report_dir/7_route_congestion.rpt] gcell edges one track short at block edges after global routing"
 estimate_parasitics -global_routing
 foreach corner {SS FF} {
   puts [format "route: global routes, %s setup wns %.1f ps, hold wns %.1f ps" $corner \
