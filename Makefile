@@ -255,6 +255,25 @@ picture: $(LEVEL_DIR)/$(PICTURE_STAGE).def
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/common/picture.tcl > $(LEVEL_DIR)/logs/picture.log 2>&1 \
 	  || { tail -5 $(LEVEL_DIR)/logs/picture.log; exit 1; }
 
+# final layout with its macros, partitions and pins, and the global-route congestion of the
+# clock-tree database, drawn by KLayout on the routed partitions' views
+PICTURE_DIR ?= $(LEVEL_DIR)
+CONGESTION_DB ?= $(LEVEL_DIR)/6_cts.odb
+FINAL_PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/final_views/$(partition).lef)
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(FINAL_PARTITION_LEFS)
+.PHONY: picture-final picture-congestion
+picture-final: $(LEVEL_DIR)/final.def
+	@mkdir -p $(PICTURE_DIR)
+	$(PYTHON_EXE) flow/common/picture.py $< $(PICTURE_DIR)/final.png $(PICTURE_LEFS)
+
+picture-congestion: $(LEVEL_DIR)/final.def
+	@mkdir -p $(PICTURE_DIR)
+	CONGESTION_DB=$(CONGESTION_DB) CONGESTION_DIR=$(PICTURE_DIR) PARTITION_LIBS="$(FINAL_PARTITION_LEFS:.lef=_SS.lib)" \
+	  $(PNR_RUN) -log $(PICTURE_DIR)/congestion.log flow/common/congestion.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(PICTURE_DIR)/congestion.log; exit 1; }
+	$(PYTHON_EXE) flow/common/picture.py $< $(PICTURE_DIR)/congestion.png $(PICTURE_LEFS) \
+	  --congestion $(PICTURE_DIR)/congestion.csv
+
 versions:
 	@$(TOOL_VERSIONS)
 
