@@ -89,17 +89,17 @@ $(LEVEL_DIR)/4_scan.md5: $(LEVEL_DIR)/3_pdn.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/3_pdn.odb flow/common/scan.tcl flow/$(LEVEL)/settings.tcl)
 
 $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl $(wildcard flow/$(LEVEL)/place_hook.tcl) flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl $(wildcard flow/$(LEVEL)/place_hook.tcl) flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS))
 
 $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS:.lib=.latency),$(STD_LIBS_FF))
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(PARTITION_LIBS:.lib=.latency),$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS))
 
 # The routing markers that the router leaves are cleared on the routed database.
 $(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl))
+	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS))
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
