@@ -242,3 +242,16 @@ check-cases-congestion:
 	@CHECK_ODB=build/uoc_top/5_place.odb CHECK_REPORT=$(CASES)/congestion_away.rpt \
 	  $(CHECK_RUN) --fail --naming "away from any block" route_congestion $(CHECK_DIR)/logs/congestion_case.log \
 	  $(PNR_RUN) scripts/check_congestion_report.tcl
+
+# mean clock arrival of the top's port registers by clock gate, at each corner of a layout
+.PHONY: report-clock-gates
+report-clock-gates:
+	@mkdir -p $(CHECK_DIR)
+	@for corner in SS TT FF; do \
+	  REPORT_ODB=build/uoc_top/$(CHECK_STAGE).odb REPORT_SPEF=build/uoc_top/$(CHECK_STAGE).spef \
+	  REPORT_SDC=constraints/uoc_top.func.sdc REPORT_CORNER=$$corner \
+	  REPORT_LIBS="$$(echo $(STD_LIBS) | sed s/_SS_/_$${corner}_/g) $(foreach partition,uoc_bank uoc_train,build/$(partition)/final_views/$(partition)_$$corner.lib)" \
+	  $(PNR_RUN) scripts/report_clock_gates.tcl > $(CHECK_DIR)/clock_gates_$$corner.log 2>&1 \
+	    || { tail -3 $(CHECK_DIR)/clock_gates_$$corner.log; exit 1; }; \
+	  sed -n '/mean clock arrival of all/,$$p' $(CHECK_DIR)/clock_gates_$$corner.log; \
+	done
