@@ -25,7 +25,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-rtl check-cases-flat check-cases-scan check-cases-power
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -45,6 +45,22 @@ check-slvt:
 
 check-hold-buffers:
 	$(call layout_check,hold_buffers,$(CHECK_LEVELS))
+
+# A report of each level's cells by class, which fails only on a cell of no class or an input
+# that cannot be read.
+.PHONY: check-cell-count
+check-cell-count:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  blocks=; [ $$level = uoc_top ] && blocks="$(CHECK_BLOCK_LEFS)"; \
+	  log=$(CHECK_DIR)/logs/cell_count_$$level.log; \
+	  verdict=$$(CHECK_DEF=build/$$level/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	    CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS)" CHECK_BLOCK_LEFS="$$blocks" \
+	    $(CHECK_RUN) cell_count $$log $(PNR_RUN) scripts/count_cells.tcl) || failed=$$((failed + 1)); \
+	  grep "^$$level " $$log; \
+	  echo "$$verdict"; \
+	done; \
+	[ $$failed -eq 0 ]
 
 # The plan sets no utilization for the top.
 check-utilization:
@@ -80,6 +96,13 @@ check-cases-layout:
 	  env CHECK_DEF=$(CASES)/no_such.def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" $(PNR_RUN) scripts/check_utilization.tcl \
 	  || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
+
+# A latch and a buffer that no step of the flow names must fail the count.
+.PHONY: check-cases-cell-count
+check-cases-cell-count:
+	@CHECK_DEF=$(CASES)/train_unknown_cells.def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	  $(CHECK_RUN) --fail --naming "2 cells of no class" cell_count $(CHECK_DIR)/cases/train_unknown_cells.log \
+	  $(PNR_RUN) scripts/count_cells.tcl
 
 # four-state reset of the top, from the design file's sources and the memory models
 DESIGN_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
