@@ -809,6 +809,34 @@ module uoc_tb;
     end
   endtask
 
+  // From an empty line table, leaders take the free entries in lane order, so the target's line
+  // takes the given entry behind one new line for each filler record, eight a cycle.
+  task automatic retire_at_entry(int entry, logic [15:0] fillers[$], logic [15:0] target, logic [7:0] apply);
+    logic [127:0] records;
+    logic [7:0] lanes;
+    lanes = '0;
+    records = '0;
+    for (int index = 0; index < entry; index++) begin
+      records[16*(index % 8) +: 16] = fillers[index];
+      lanes[index % 8] = 1'b1;
+      if (index % 8 == 7) begin
+        retire(lanes, records, apply);
+        lanes = '0;
+        records = '0;
+      end
+    end
+    records[16*(entry % 8) +: 16] = target;
+    lanes[entry % 8] = 1'b1;
+    retire(lanes, records, apply);
+  endtask
+
+  task automatic retire_in_lane(int lane, logic [15:0] bits, logic [7:0] apply);
+    logic [127:0] records;
+    records = '0;
+    records[16*lane +: 16] = bits;
+    retire(8'h01 << lane, records, apply);
+  endtask
+
   function automatic bit where(logic [47:0] addr, output int set, output int way);
     bit [7:0] found_set;
     bit [1:0] found_way;
@@ -1588,10 +1616,13 @@ module uoc_tb;
     logic [47:0] held[$];
     logic [127:0] records;
     logic [47:0] busy;
+    logic [15:0] fillers[$];
+    logic [15:0] target;
     int set;
     int way;
     int untrained;
     int first_probe;
+    int trial;
     longint drops_start;
 
     busy = line_addr(0, 900);
@@ -1728,6 +1759,31 @@ module uoc_tb;
         retire(8'h01, {112'd0, record_bits(4 * (52 + last), gap, 5, 2, 1)}, 8'h00);
         run(40);
         expect_drops(drops_start + 1, $sformatf("records in lanes 0 to %0d and %0d cycles later, no credit", last, gap + 1));
+      end
+    end
+
+    // The same with the line in every table entry and its second record in every lane, one or
+    // two cycles behind, so that the entry is pending or placed. Each line is one dropped update.
+    // The line alternates between two keys, so that the key that the trial before left in the
+    // entry never matches.
+    trial = 0;
+    for (int entry = 0; entry < 16; entry++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int gap = 0; gap < 2; gap++) begin
+          drops_start = perf_drop_count;
+          fillers.delete();
+          for (int index = 0; index < entry; index++) begin
+            fillers.push_back(record_bits(4 * (index + 1), 2, index % 6, index % 3, 1));
+          end
+          target = record_bits(4 * (20 + trial % 2), 3, lane % 6, gap, 1);
+          retire_at_entry(entry, fillers, target, 8'h00);
+          retire_idle(gap);
+          retire_in_lane(lane, target, 8'h00);
+          run(2 * entry + 30);
+          expect_drops(drops_start + entry + 1,
+                       $sformatf("line in entry %0d, again in lane %0d after %0d cycles, no credit", entry, lane, gap));
+          trial++;
+        end
       end
     end
     stream_enable = 0;
@@ -1931,10 +1987,14 @@ module uoc_tb;
   // many short lines
   task automatic test_short_lines();
     logic [47:0] lines[$];
+    logic [47:0] filler_lines[$];
     logic [127:0] records;
+    logic [15:0] fillers[$];
+    logic [15:0] target;
     int set;
     int way;
     int line;
+    int field;
     int untrained;
     int first_probe;
     longint drops_start;
@@ -2005,6 +2065,47 @@ module uoc_tb;
     if (perf_drop_count - drops_start != untrained) begin
       fail($sformatf("drop count rose by %0d, but %0d records were lost", perf_drop_count - drops_start, untrained));
     end
+    drops_predicted = 0;
+
+    // A line of bank 0 in every table entry, behind new lines of the other banks, and a second
+    // record of it in every lane after 0 to 7 idle cycles. The second record meets the entry
+    // pending, open, closed by age, leaving and gone, and each record must train the line once.
+    // Entry n trains field n of 64 lines, so no confidence saturates.
+    write_register(1, 32'h0);
+    lines.delete();
+    for (int index = 0; index < 64; index++) begin
+      lines.push_back(line_addr(4 * index, 6000 + index));
+      fill_line(lines[index], 6, random_ops());
+    end
+    for (int index = 0; index < 15; index++) begin
+      filler_lines.push_back(line_addr(4 * index + 1 + index % 3, 6100 + index));
+      fill_line(filler_lines[index], 6, random_ops());
+    end
+    wait_quiet(4);
+    drops_start = perf_drop_count;
+    drops_predicted = 1;
+    for (int entry = 0; entry < 16; entry++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        for (int gap = 0; gap < 8; gap++) begin
+          fillers.delete();
+          for (int index = 0; index < entry; index++) begin
+            field = (index + lane + gap) % 18;
+            fillers.push_back(record_for(filler_lines[index], field / 3, field % 3, 1));
+          end
+          target = record_for(lines[8 * gap + lane], entry / 3, entry % 3, 1);
+          retire_at_entry(entry, fillers, target, 8'hff);
+          retire_idle(gap);
+          retire_in_lane(lane, target, 8'hff);
+          retire_idle(12);
+        end
+      end
+      retire_drain();
+    end
+    wait_quiet(70);
+    lookup_exact(lines, "second record in every lane");
+    lookup_exact(filler_lines, "lines ahead in the table");
+    wait_quiet(4);
+    expect_drops(drops_start, "second record in every lane");
     drops_predicted = 0;
   endtask
 
