@@ -552,6 +552,9 @@ proc delay_to {pin measure target name} {
 # each side and the clock gates get a tap, fed over a trunk of buffers, and the tree is built
 # below the taps.
 lassign [center [$clock_port getBBox]] port_x port_y
+# A unit region named in clock_tap_regions has a tap of its own: the slot control registers in
+# the north-west corner hung 140 um from the north side's tap, behind wire repeaters of the
+# tree's wire repair, and came 77 ps after the registers' mean at the slow corner.
 # The clock gates of each side have a tap of their own. With one tap for the gates of the east
 # column and of both strips, the gated registers came 210 to 380 ps after the other sides' before
 # balancing, and every side was then delayed to them (top registers at 657 ps at the slow corner).
@@ -564,7 +567,10 @@ foreach iterm [$root_net getITerms] {
   set distances [list [list north [expr {$bank_y2 - $y}]] [list south [expr {$y - $bank_y1}]] \
     [list west [expr {$x - $bank_x1}]] [list east [expr {$bank_x2 - $x}]]]
   set side [lindex [lsort -integer -index 1 $distances] 0 0]
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+  set region [[$iterm getInst] getRegion]
+  if {$region ne "NULL" && [$region getName] in $clock_tap_regions} {
+    dict lappend region_pins [$region getName] $iterm
+  } elseif {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
     dict lappend region_pins gates_$side $iterm
   } else {
     dict lappend region_pins $side $iterm
@@ -799,38 +805,60 @@ set clock_name [get_name [lindex [all_clocks] 0]]
 repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
 
-# clock gates sized for their load
-# The tree builder leaves each gate at the size that synthesis gave it. The ops queue's first
-# head gate drove its subtree's first buffer 51 um away, and its output reached 67 ps of slew
-# at the slow corner on estimated wires (72 ps once routed), so the ECO stage after routing
-# upsized it and made its subtree 13 ps earlier than the tree had balanced it. Each gate takes
-# the next size of its kind until its output is within the tree's slew aim.
-set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-proc size_clock_gates {} {
-  global block clock_gate_sizes clock_max_slew
+# clock drivers sized for their load
+# The tree builder leaves each clock gate at the size that synthesis gave it, and sizes its own
+# buffers for the slew it expects. The ops queue's first head gate drove its subtree's first
+# buffer 51 um away, with 67 ps of slew on estimated wires, and a store entry's first buffer had
+# 62 ps; the ECO stage after routing had to upsize them, which moved their subtrees by up to 13
+# ps. Every driver of a clock net takes the next size of its kind until the net is within the
+# tree's slew aim.
+set clock_sizes {
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+    }
+  }
+  return $worst
+}
+proc size_clock_drivers {} {
+  global block clock_sizes clock_max_slew
   set resized 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(ICG[^_]*)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size suffix]} {
+    if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> size suffix]} {
       continue
     }
-    set index [lsearch -exact $clock_gate_sizes $size]
-    if {$index < 0} {
-      error "cts: clock gate [$inst getName] is a $size, which the gate sizes do not list"
+    set out [$inst findITerm [expr {[string match ICG* $size] ? "GCLK" : "Y"}]]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} {
+      continue
     }
-    set pin [get_pins [pin_name [$inst findITerm GCLK]]]
-    while {[get_property $pin slew_max] > $clock_max_slew && $index < [llength $clock_gate_sizes] - 1} {
+    set ladder {}
+    foreach sizes $clock_sizes {
+      if {$size in $sizes} {
+        set ladder $sizes
+      }
+    }
+    set index [lsearch -exact $ladder $size]
+    if {$index < 0} {
+      continue
+    }
+    while {[clock_net_slew [$out getNet]] > $clock_max_slew && $index < [llength $ladder] - 1} {
       incr index
-      $inst swapMaster [[ord::get_db] findMaster [lindex $clock_gate_sizes $index]_$suffix]
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder $index]_$suffix]
       estimate_parasitics -placement
       incr resized
     }
-    if {[get_property $pin slew_max] > $clock_max_slew} {
-      puts [format "cts: clock gate %s at its largest size, %.1f ps of slew" [$inst getName] [get_property $pin slew_max]]
+    if {[clock_net_slew [$out getNet]] > $clock_max_slew} {
+      puts [format "cts: clock driver %s at its largest size, %.1f ps of slew" [$inst getName] [clock_net_slew [$out getNet]]]
     }
   }
   return $resized
 }
-puts "cts: [size_clock_gates] clock gate sizes raised for their load"
+puts "cts: [size_clock_drivers] clock driver sizes raised for their load"
 
 # balance of the regions
 # Every region is brought to the latest region's mean by buffers in front of its tap.

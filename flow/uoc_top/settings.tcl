@@ -26,6 +26,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16
 set clock_max_skew 20
 set clock_max_slew 45
 set clock_cluster_diameter 50
+set clock_tap_regions {slot_control}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_R
 set clock_trunk_step 100
 set clock_max_wire 100
