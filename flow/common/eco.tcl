@@ -103,13 +103,49 @@ proc slew_violations {} {
 }
 
 # The repair leaves clock nets alone. Each driver of a clock net over its slew limit takes the
-# next size of its own kind, where the kit has one.
+# next size of its own kind, where the kit has one. A size moves the clock of every register
+# below the driver, which the clock-tree stage had balanced, so the mean arrival of those
+# registers at the slow corner may move by eco_clock_shift ps at most, or the stage fails.
 set clock_sizes {
   {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
   {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
+proc register_clocks_below {inst} {
+  set found {}
+  set out [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set queue [list [$out getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        set next [[$iterm getInst] findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]]
+        if {[$next getNet] ne "NULL"} {
+          lappend queue [$next getNet]
+        }
+      } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $found
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "eco: no rising clock arrival at $pin"
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
 proc upsize_clock_drivers {} {
-  global block clock_sizes
+  global block clock_sizes eco_clock_shift
   set upsized 0
   foreach {name clock} [slew_violators] {
     if {!$clock} {
@@ -127,11 +163,22 @@ proc upsize_clock_drivers {} {
       foreach ladder $clock_sizes {
         set index [lsearch -exact $ladder $size]
         if {$index >= 0 && $index < [llength $ladder] - 1} {
+          set registers [register_clocks_below $inst]
+          set before [expr {[llength $registers] ? [mean_arrival $registers] : 0.0}]
           set touch [$inst isDoNotTouch]
           $inst setDoNotTouch 0
           replace_cell [$inst getName] [lindex $ladder [expr {$index + 1}]]_$suffix
           $inst setDoNotTouch $touch
           incr upsized
+          if {[llength $registers]} {
+            set shift [expr {[mean_arrival $registers] - $before}]
+            puts [format "eco: %s to %s moves its %d registers' clock by %+.1f ps (slow corner)" [$inst getName] \
+              [lindex $ladder [expr {$index + 1}]] [llength $registers] $shift]
+            if {abs($shift) > $eco_clock_shift} {
+              error [format "eco: sizing %s moves the clock of %d registers by %+.1f ps, over %.1f ps; the clock-tree stage must size it" \
+                [$inst getName] [llength $registers] $shift $eco_clock_shift]
+            }
+          }
         }
       }
     }

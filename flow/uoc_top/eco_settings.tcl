@@ -6,3 +6,5 @@ set eco_slew_margin 10
 set eco_rounds 5
 # Hold slack at the fast corner that the ECO stage keeps on extracted wires, in ps.
 set eco_hold_target 6
+# Most that a clock driver's new size may move the mean clock of the registers below it, in ps.
+set eco_clock_shift 6
