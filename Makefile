@@ -162,13 +162,21 @@ $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 # every level to GDS, the top on the routed partitions, then sign-off and the own checks
 # Every step runs even after a failure, so that one run shows all that fails.
 .PHONY: signoff handoff
+# The partitions' sign-off runs go on beside the top's build, each with its output in a log.
 signoff:
-	@failed=0; \
+	@failed=0; mkdir -p build/signoff; \
 	$(MAKE) LEVEL=uoc_bank final || failed=$$((failed + 1)); \
 	$(MAKE) LEVEL=uoc_train final || failed=$$((failed + 1)); \
+	for level in uoc_bank uoc_train; do \
+	  { signoff run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1; \
+	    echo $$? > build/signoff/$$level.status; } & \
+	done; \
 	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	signoff run signoff/uoc_top.toml --out build/signoff/uoc_top $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	wait; \
+	for level in uoc_bank uoc_train; do \
+	  cat build/signoff/$$level.log; \
+	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) checks || failed=$$((failed + 1)); \
 	echo "signoff: $$failed steps failed"; \
