@@ -9,7 +9,8 @@ CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Every threshold of the kit is read, so that a cell of any of them is known.
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
-CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)/views/$(partition).lef)
+# The top is routed on the partitions' routed views, which a clean build alone writes.
+CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)/final_views/$(partition).lef)
 
 .PHONY: checks check-slvt check-hold-buffers check-utilization check-clock-gate check-clock-gate-level
 .PHONY: check-cases check-cases-layout
