@@ -209,3 +209,37 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 39,744
      - 5,418
      - Top sign-off
+   * - ``uoc_bank``
+     - c9dd7dc
+     - clean ``make signoff``: routing, sign-off (PASS)
+     - 119.2
+     - 0
+     - 13.2
+     - 0
+     - 0
+     - 29,355
+     - 3,815
+     - Closure of revision A0
+   * - ``uoc_train``
+     - c9dd7dc
+     - clean ``make signoff``: routing, sign-off (PASS)
+     - 39.8
+     - 0
+     - 10.1
+     - 0
+     - 0
+     - 35,763
+     - 4,648
+     - Closure of revision A0
+   * - ``uoc_top``
+     - c9dd7dc
+     - clean ``make signoff``: routing and ECO, sign-off (PASS); two own checks could not read
+       the placed views
+     - 59.7
+     - 0
+     - 12.8
+     - 1 gcell edge one track short at a bank edge, cleared by detailed routing
+     - 0
+     - 39,571
+     - 5,521
+     - Closure of revision A0

@@ -5,36 +5,36 @@ uoc_bank,bench_lines_per_kcycle,1000
 uoc_bank,bench_load_end_ns,4722
 uoc_bank,bench_load_start_ns,274
 uoc_bank,bench_lookup_latency_cycles,6
-uoc_bank,cell_area_um2,3803.81
+uoc_bank,cell_area_um2,3814.83
 uoc_bank,core_area_um2,19712.2
 uoc_bank,die_area_um2,19712.2
 uoc_bank,excepted_endpoints,0
 uoc_bank,exceptions,2
-uoc_bank,hold_slack_ns,0.008882
+uoc_bank,hold_slack_ns,0.01324
 uoc_bank,period_ns,1.111
-uoc_bank,power_mw,33.219
-uoc_bank,setup_slack_ns,0.117418
+uoc_bank,power_mw,33.1941
+uoc_bank,setup_slack_ns,0.119199
 uoc_bank,synth_cells,19762
 uoc_bank,timed_endpoints,16856
-uoc_bank,wire_length_um,307368
+uoc_bank,wire_length_um,304072
 uoc_top,bench_idle_end_ns,6064
 uoc_top,bench_idle_start_ns,4730
 uoc_top,bench_lines_per_kcycle,1000
 uoc_top,bench_load_end_ns,4722
 uoc_top,bench_load_start_ns,274
 uoc_top,bench_lookup_latency_cycles,6
-uoc_top,cell_area_um2,5417.55
+uoc_top,cell_area_um2,5520.75
 uoc_top,core_area_um2,159464
 uoc_top,die_area_um2,159680
 uoc_top,excepted_endpoints,0
 uoc_top,exceptions,2
-uoc_top,hold_slack_ns,0.010772
+uoc_top,hold_slack_ns,0.012833
 uoc_top,period_ns,1.111
-uoc_top,power_mw,153.897
-uoc_top,setup_slack_ns,0.051454
+uoc_top,power_mw,153.917
+uoc_top,setup_slack_ns,0.059692
 uoc_top,synth_cells,13626
 uoc_top,timed_endpoints,32286
-uoc_top,wire_length_um,831733
+uoc_top,wire_length_um,829049
 uoc_train,bench_idle_end_ns,6064
 uoc_train,bench_idle_start_ns,4730
 uoc_train,bench_lines_per_kcycle,1000
