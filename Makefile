@@ -194,6 +194,7 @@ handoff:
 	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
 	  cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
 	  cp build/$$level/final_views/$$level.lef build/$$level/final_views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
+	  cp build/$$level/final_views/$${level}_*.latency $(HANDOFF_DIR)/$$level/; \
 	  cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
 	done
 	@ls -R $(HANDOFF_DIR)
