@@ -254,6 +254,7 @@ flow_faults:
 	done
 
 include scripts/checks.mk
+include eco/b0.mk
 
 # layout picture of a stage, drawn by the open timer's viewer without a display
 PICTURE_STAGE ?= 5_place

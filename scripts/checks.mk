@@ -26,7 +26,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -266,6 +266,19 @@ check-cases-congestion:
 	@CHECK_ODB=build/uoc_top/5_place.odb CHECK_REPORT=$(CASES)/congestion_away.rpt \
 	  $(CHECK_RUN) --fail --naming "away from any block" route_congestion $(CHECK_DIR)/logs/congestion_case.log \
 	  $(PNR_RUN) scripts/check_congestion_report.tcl
+
+# The ECO's move check must fail on a layout with 2 of its 10 instances moved, and on a missing
+# layout.
+.PHONY: check-cases-eco
+check-cases-eco:
+	@failed=0; \
+	$(CHECK_RUN) --fail --naming "2 of 10 instances moved" eco_changes $(CHECK_DIR)/cases/eco_moved.log \
+	  python3 scripts/check_eco_changes.py $(CASES)/eco_moved_start.def $(CASES)/eco_moved_final.def \
+	  || failed=$$((failed + 1)); \
+	$(CHECK_RUN) --fail --naming "cannot read" eco_changes $(CHECK_DIR)/cases/eco_missing.log \
+	  python3 scripts/check_eco_changes.py $(CASES)/eco_moved_start.def $(CASES)/no_such.def \
+	  || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
 
 # mean clock arrival of the top's port registers by clock gate, at each corner of a layout
 .PHONY: report-clock-gates

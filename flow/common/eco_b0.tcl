@@ -1,0 +1,720 @@
+source $env(FLOW_DIR)/$env(LEVEL)/settings.tcl
+source $env(FLOW_DIR)/$env(LEVEL)/eco_b0_settings.tcl
+source $env(FLOW_DIR)/common/checks.tcl
+set b0_dir $env(B0_DIR)
+set report_dir $b0_dir/reports
+file mkdir $report_dir
+
+# corners
+# Sign-off times every corner, so a pin over its limit at the typical one counts too.
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+  set libs [string map [list _SS_ _${corner}_] $env(STD_LIBS)]
+  set partition_libs [string map [list _SS.lib _$corner.lib] $env(PARTITION_LIBS)]
+  foreach lib [concat $libs $env(MACRO_LIBS) $partition_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_db $env(LEVEL_DIR)/final.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $env(B0_SDC)
+set mode_sdcs [list func $env(B0_SDC) shift $env(B0_SHIFT_SDC)]
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $env(DONT_USE)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+lassign [split $signal_layers -] bottom_layer top_layer
+
+# A0 layout
+# An instance is every component but fill, which is taken out here and put in again at the end.
+proc fill_cell {master} {
+  return [regexp {^(FILLER|DECAP)} [$master getName]]
+}
+
+proc layout_places {} {
+  global block
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[fill_cell [$inst getMaster]]} {
+      continue
+    }
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+set start_places [layout_places]
+remove_fillers
+
+# clock network
+# The trees are frozen: their nets, their buffers and gates, and the registers and macros that
+# they clock are kept from every repair, and the router gets no clock net to route again.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_full_name $source]
+    if {$port ni $clock_ports} {
+      lappend clock_ports $port
+    }
+  }
+}
+if {![llength $clock_ports]} {
+  error "eco_b0: the constraints name no clock port"
+}
+set clock_nets {}
+set clock_cells {}
+set clock_sinks {}
+set queue {}
+foreach port $clock_ports {
+  lappend queue [[$block findBTerm $port] getNet]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  dict set clock_nets [$net getName] $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      lappend clock_cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    } else {
+      lappend clock_sinks $inst
+    }
+  }
+}
+foreach net [dict values $clock_nets] {
+  $net setDoNotTouch 1
+}
+foreach inst [concat $clock_cells $clock_sinks] {
+  $inst setDoNotTouch 1
+}
+puts "eco_b0: clock network of [dict size $clock_nets] nets, [llength $clock_cells] buffers and gates,\
+  [llength $clock_sinks] sinks, all kept"
+
+# The router may push a clock wire aside to make room, so each clock net's wiring, every entry
+# of it, is recorded and compared after every route.
+proc clock_wiring {} {
+  global clock_nets
+  set wiring {}
+  dict for {name net} $clock_nets {
+    set wire [$net getWire]
+    set entries {}
+    if {$wire ne "NULL"} {
+      for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend entries [$wire getOpcode $index] [$wire getData $index]
+      }
+    }
+    dict set wiring $name $entries
+  }
+  return $wiring
+}
+set start_clock_wiring [clock_wiring]
+
+# scan enable tree
+# Both modes hold scan_en by case analysis, which hides its tree from the electrical repair, so
+# the case is lifted for the slew counts and repairs. The tree stays dont_touch, as the
+# clock-tree stage left it, except in the slew rounds.
+proc scan_enable_tree {} {
+  global block
+  set tree_nets {}
+  set tree_insts {}
+  set port [$block findBTerm scan_en]
+  if {$port eq "NULL"} {
+    return [list {} {}]
+  }
+  set queue [list [$port getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend tree_insts $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $tree_nets $tree_insts]
+}
+
+proc scan_enable_touch {value} {
+  lassign [scan_enable_tree] tree_nets tree_insts
+  foreach object [concat $tree_nets $tree_insts] {
+    $object setDoNotTouch $value
+  }
+}
+
+# Reads the constraints of a mode, with scan_en free where asked. Hold and setup are judged and
+# repaired in each mode as sign-off reads it, since the case analysis picks the scan flops'
+# conditional arcs: on an earlier A0 bank, scan_en free read the fast-corner hold at 1.8 ps and
+# the functional mode at 1.2 ps.
+proc constraints {mode free} {
+  global block mode_sdcs
+  read_sdc [dict get $mode_sdcs $mode]
+  if {$free && [$block findBTerm scan_en] ne "NULL"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+# classes of a pin for the slew counts
+# A level's own classes come first, by patterns on the names of the net and of the instances
+# and pins on it. Otherwise the pin takes its unit: the module prefix of a cell on the net, the
+# macro or partition, or the register group (name up to its index), the driver first.
+proc instance_unit {inst} {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[regexp {^([^./]+)[./]} $name -> prefix]} {
+    return $prefix
+  }
+  if {[$master isBlock]} {
+    return $name
+  }
+  if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+    regsub {[\[$].*$} [string map {\\ {}} $name] {} base
+    return $base
+  }
+  return ""
+}
+
+proc pin_net {name} {
+  global block
+  set slash [string last / $name]
+  if {$slash > 0} {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  return NULL
+}
+
+proc net_class {net} {
+  global eco_b0_net_classes scan_enable_nets
+  if {$net eq "NULL"} {
+    return unresolved
+  }
+  set name [$net getName]
+  if {[dict exists $scan_enable_nets $name]} {
+    return scan_en
+  }
+  set insts {}
+  set names [list $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set insts [linsert $insts 0 $inst]
+    } else {
+      lappend insts $inst
+    }
+    lappend names [$inst getName] [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  foreach {class patterns} $eco_b0_net_classes {
+    foreach pattern $patterns {
+      foreach object $names {
+        if {[string match $pattern [string map {\\ {}} $object]]} {
+          return $class
+        }
+      }
+    }
+  }
+  foreach inst $insts {
+    set unit [instance_unit $inst]
+    if {$unit ne ""} {
+      return $unit
+    }
+  }
+  if {[llength [$net getBTerms]]} {
+    return ports
+  }
+  return logic
+}
+
+# Pins over their slew limit at one corner: name, slew and whether the pin is on a clock net.
+proc slew_pins {corner} {
+  global clock_nets
+  with_output_to_variable text {report_check_types -max_slew -violators -corner $corner}
+  set pins {}
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit slew]} {
+      continue
+    }
+    set net [pin_net $name]
+    set clock [expr {$net ne "NULL" && [dict exists $clock_nets [$net getName]]}]
+    lappend pins $name $slew $clock
+  }
+  return $pins
+}
+
+# Hold buffers go by the name that the hold repair gives them, as in the level's own check.
+proc hold_buffer_share {} {
+  global block
+  set area 0.0
+  set hold_area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set area [expr {$area + $cell_area}]
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      set hold_area [expr {$hold_area + $cell_area}]
+      incr count
+    }
+  }
+  return [list $count [expr {100.0 * $hold_area / $area}]]
+}
+
+proc endpoints_under {delay corner slack} {
+  return [llength [find_timing_paths -path_delay $delay -corner $corner -slack_max $slack \
+    -group_path_count 1000000 -endpoint_path_count 1]]
+}
+
+# Changes against the A0 layout, counted as the layout check counts them.
+proc layout_changes {} {
+  global start_places
+  set now [layout_places]
+  set added 0
+  set resized 0
+  set moved 0
+  dict for {name place} $now {
+    if {![dict exists $start_places $name]} {
+      incr added
+      continue
+    }
+    set start [dict get $start_places $name]
+    if {[lindex $start 0] ne [lindex $place 0]} {
+      incr resized
+    }
+    if {[lrange $start 1 end] ne [lrange $place 1 end]} {
+      incr moved
+    }
+  }
+  set removed 0
+  foreach name [dict keys $start_places] {
+    if {![dict exists $now $name]} {
+      incr removed
+    }
+  }
+  set total [dict size $start_places]
+  return [list $added $resized $moved $removed $total [expr {100.0 * $moved / $total}]]
+}
+
+# Counts of every class on the present wires: slew by corner and by net class with scan_en
+# free, hold by mode and corner, setup at the slow corner, the hold-buffer share and the
+# changes against A0.
+proc census {} {
+  global corners eco_b0_hold_target start_clock_wiring scan_enable_nets
+  lassign [scan_enable_tree] tree_nets
+  set scan_enable_nets {}
+  foreach net $tree_nets {
+    dict set scan_enable_nets [$net getName] 1
+  }
+  set counts {}
+  constraints func 1
+  foreach corner $corners {
+    set data 0
+    set clock 0
+    set worst 0.0
+    set classes {}
+    foreach {name slew is_clock} [slew_pins $corner] {
+      if {$is_clock} {
+        incr clock
+        continue
+      }
+      incr data
+      set worst [expr {max($worst, $slew)}]
+      dict incr classes [net_class [pin_net $name]]
+    }
+    dict set counts slew $corner [list $data $clock $worst $classes]
+  }
+  foreach mode {shift func} {
+    constraints $mode 0
+    foreach corner $corners {
+      dict set counts hold $mode $corner [list [worst_slack -min -corner $corner] \
+        [endpoints_under min $corner $eco_b0_hold_target]]
+    }
+  }
+  dict set counts setup [list [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+    [endpoints_under max SS 0]]
+  dict set counts hold_buffers [hold_buffer_share]
+  dict set counts changes [layout_changes]
+  set wiring [clock_wiring]
+  set changed 0
+  dict for {name signature} $start_clock_wiring {
+    if {[dict get $wiring $name] ne $signature} {
+      incr changed
+    }
+  }
+  dict set counts clock_wiring $changed
+  return $counts
+}
+
+proc census_lines {counts} {
+  global corners eco_b0_hold_target eco_b0_hold_share
+  set lines {}
+  foreach corner $corners {
+    lassign [dict get $counts slew $corner] data clock worst classes
+    lappend lines [format "slew %s: %d data pins over their limit (worst %.1f ps), %d clock pins over theirs" \
+      $corner $data $worst $clock]
+    if {$data} {
+      set sorted [lsort -stride 2 -index 1 -integer -decreasing $classes]
+      lappend lines "slew $corner by class: [join [lmap {class count} $sorted {set _ "$class $count"}] {, }]"
+    }
+  }
+  foreach mode {func shift} {
+    foreach corner $corners {
+      lassign [dict get $counts hold $mode $corner] worst under
+      lappend lines [format "hold %s %s: wns %.1f ps, %d endpoints under %.1f ps" $mode $corner $worst $under \
+        $eco_b0_hold_target]
+    }
+  }
+  lassign [dict get $counts setup] worst tns under
+  lappend lines [format "setup func SS: wns %.1f ps, tns %.1f ps, %d endpoints under 0" $worst $tns $under]
+  lassign [dict get $counts hold_buffers] count share
+  lappend lines [format "hold buffers: %d, %.2f%% of cell area (limit under %.0f%%)" $count $share $eco_b0_hold_share]
+  lassign [dict get $counts changes] added resized moved removed total share
+  lappend lines [format "changes against A0: %d added, %d resized, %d moved (%.2f%% of %d instances), %d removed" \
+    $added $resized $moved $share $total $removed]
+  lappend lines "clock nets with other wiring than in A0: [dict get $counts clock_wiring]"
+  return $lines
+}
+
+proc data_over {counts} {
+  global corners
+  set over 0
+  foreach corner $corners {
+    incr over [lindex [dict get $counts slew $corner] 0]
+  }
+  return $over
+}
+
+proc hold_under {counts} {
+  global corners
+  set under 0
+  foreach mode {func shift} {
+    foreach corner $corners {
+      incr under [lindex [dict get $counts hold $mode $corner] 1]
+    }
+  }
+  return $under
+}
+
+proc class_open {class counts} {
+  switch $class {
+    slew {return [expr {[data_over $counts] > 0}]}
+    hold {return [expr {[hold_under $counts] > 0}]}
+    setup {return [expr {[lindex [dict get $counts setup] 2] > 0}]}
+  }
+}
+
+# A failed stage keeps its database for a look at what is left.
+proc fail {message} {
+  global b0_dir
+  write_db $b0_dir/8_eco_failed.odb
+  error "eco_b0: $message"
+}
+
+# extraction
+proc extract {} {
+  global env b0_dir
+  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $b0_dir/8_eco.spef
+  read_spef $b0_dir/8_eco.spef
+}
+
+# Routes the given nets again: their wires are destroyed and routed anew. The signal nets at
+# any marker that the router leaves are routed again from scratch, up to eco_b0_route_tries
+# times in all, as A0's ECO stage does with the router's last markers. Clock nets are never
+# among them, and a marker left after the last try fails the stage.
+proc route_again {nets name} {
+  global block report_dir bottom_layer top_layer clock_nets eco_b0_route_tries
+  for {set try 1} {$try <= $eco_b0_route_tries} {incr try} {
+    if {$try > 1} {
+      global_route -start_incremental
+    }
+    foreach net_name $nets {
+      if {[dict exists $clock_nets $net_name]} {
+        error "eco_b0: clock net $net_name among the nets to route again"
+      }
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        error "eco_b0: no net $net_name"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set report $report_dir/8_eco_drc_$name.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set left [regexp -all -line {^violation type} $text]
+    puts "eco_b0: $name, try $try, [llength $nets] nets routed again, $left routing markers left"
+    if {$left == 0} {
+      return
+    }
+    set nets {}
+    foreach {match net_name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$net_name ni {VDD VSS} && ![dict exists $clock_nets $net_name] && $net_name ni $nets} {
+        lappend nets $net_name
+      }
+    }
+    if {![llength $nets]} {
+      break
+    }
+  }
+  fail "$left routing markers left in $name"
+}
+
+# A new cell joins the region that it was put in, since the legalizer keeps every other cell
+# out of a region: at the top the ops queue's new scan_en buffers were pushed to the region's
+# west edge, where 145 routing markers were left among them.
+proc join_regions {insts} {
+  global block
+  foreach inst $insts {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          $region addInst $inst
+          break
+        }
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        break
+      }
+    }
+  }
+}
+
+# One round of repair of one class. New and resized cells are legalized with every other cell
+# LOCKED, and the nets of new, resized and removed cells are routed again. Returns the number
+# of new or resized cells.
+proc repair_round {class name} {
+  global block eco_b0_slew_margin eco_b0_hold_margin eco_b0_setup_margin hold_cells
+  set before {}
+  foreach inst [$block getInsts] {
+    set inst_nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend inst_nets [[$iterm getNet] getName]
+      }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] $inst_nets]
+  }
+
+  global_route -start_incremental
+  switch $class {
+    slew {
+      constraints func 1
+      scan_enable_touch 0
+      repair_design -slew_margin $eco_b0_slew_margin
+      scan_enable_touch 1
+    }
+    hold {
+      # The delay cells are freed for the hold repair alone. The scan paths are repaired in
+      # the functional mode with scan_en free, not in the shift mode, whose 10 ns period let
+      # the repair spend functional setup slack: on the training partition a trial with a hold
+      # target of 8 ps left setup at -33.7 ps.
+      unset_dont_use [get_lib_cells $hold_cells]
+      foreach free {0 1} {
+        constraints func $free
+        repair_timing -hold -hold_margin $eco_b0_hold_margin -skip_cell_moves
+      }
+      set_dont_use [get_lib_cells $hold_cells]
+    }
+    setup {
+      # No cone of logic is rebuilt, so the netlist keeps to sizes, buffers and swaps.
+      constraints func 0
+      repair_timing -setup -setup_margin $eco_b0_setup_margin -skip_remap -skip_cell_moves
+    }
+  }
+
+  set changed {}
+  set held {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $before $inst_name] || [lindex [dict get $before $inst_name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  set nets {}
+  set gone 0
+  dict for {inst_name entry} $before {
+    if {[$block findInst $inst_name] eq "NULL"} {
+      incr gone
+      foreach net_name [lindex $entry 1] {
+        set net [$block findNet $net_name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net_name ni $nets} {
+          lappend nets $net_name
+        }
+      }
+    }
+  }
+  join_regions $changed
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] ni $nets} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  puts "eco_b0: $name, [llength $changed] cells new or resized, $gone taken out"
+  if {[llength $changed] || $gone} {
+    route_again $nets $name
+  } else {
+    global_route -end_incremental
+  }
+  return [expr {[llength $changed] + $gone}]
+}
+
+proc write_round_report {name class round before after changed} {
+  global report_dir
+  set channel [open $report_dir/8_eco_$name.rpt w]
+  puts $channel "class $class, round $round, $changed cells new, resized or taken out"
+  puts $channel "\nbefore"
+  foreach line [census_lines $before] {
+    puts $channel "  $line"
+  }
+  puts $channel "\nafter"
+  foreach line [census_lines $after] {
+    puts $channel "  $line"
+  }
+  close $channel
+}
+
+# first count on the extracted A0 wires
+extract
+set counts [census]
+set summary [open $report_dir/8_eco_summary.rpt w]
+puts $summary "A0 layout, B0 constraints"
+foreach line [census_lines $counts] {
+  puts $summary "  $line"
+  puts "eco_b0: A0 $line"
+}
+
+# repair by class
+# Each class is repaired in rounds, each judged on extracted wires, until it has nothing left
+# or a round changes no cell. Later classes can undo earlier ones (a delay cell on a long
+# wire), so the classes are taken in turn again while any is open.
+set step 0
+for {set pass 1} {$pass <= $eco_b0_passes} {incr pass} {
+  foreach class {slew hold setup} {
+    for {set round 1} {$round <= $eco_b0_rounds && [class_open $class $counts]} {incr round} {
+      incr step
+      set name [format "%02d_%s" $step $class]
+      set changed [repair_round $class $name]
+      extract
+      set after [census]
+      write_round_report $name $class $round $counts $after $changed
+      puts $summary "\n$name: pass $pass, round $round, $changed cells new, resized or taken out"
+      foreach line [census_lines $after] {
+        puts $summary "  $line"
+        puts "eco_b0: $name $line"
+      }
+      set counts $after
+      if {$changed == 0} {
+        break
+      }
+    }
+  }
+  if {![class_open slew $counts] && ![class_open hold $counts] && ![class_open setup $counts]} {
+    break
+  }
+}
+close $summary
+
+# judgement
+# Clock pins over their limit are reported and left to sign-off, since the trees are frozen.
+constraints func 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_eco_electrical.rpt
+set faults {}
+if {[data_over $counts]} {
+  lappend faults "[data_over $counts] data pins over their slew limit"
+}
+foreach mode {func shift} {
+  foreach corner $corners {
+    set worst [lindex [dict get $counts hold $mode $corner] 0]
+    if {$worst < $eco_b0_hold_target} {
+      lappend faults [format "hold slack %.1f ps in %s at %s, under %.1f ps" $worst $mode $corner $eco_b0_hold_target]
+    }
+  }
+}
+if {[lindex [dict get $counts setup] 0] < 0} {
+  lappend faults [format "setup slack %.1f ps in func at SS" [lindex [dict get $counts setup] 0]]
+}
+if {[lindex [dict get $counts hold_buffers] 1] >= $eco_b0_hold_share} {
+  lappend faults [format "hold buffers take %.2f%% of the cell area" [lindex [dict get $counts hold_buffers] 1]]
+}
+if {[lindex [dict get $counts changes] 5] > $eco_b0_move_limit} {
+  lappend faults [format "%.2f%% of the instances moved" [lindex [dict get $counts changes] 5]]
+}
+if {[dict get $counts clock_wiring] > 0} {
+  lappend faults "[dict get $counts clock_wiring] clock nets with other wiring"
+}
+if {[llength $faults]} {
+  fail [join $faults {, }]
+}
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies $block
+
+# timing of each mode as sign-off reads it, scan_en held by its case analysis
+set timing [open $report_dir/8_eco_timing.rpt w]
+foreach mode {func shift} {
+  constraints $mode 0
+  set clocks [lmap clock [all_clocks] {get_full_name $clock}]
+  if {[llength $clocks] != 1} {
+    error "eco_b0: $mode mode has the clocks $clocks"
+  }
+  foreach corner $corners {
+    set line [format "%s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $mode $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $timing $line
+    puts "eco_b0: $line"
+  }
+}
+close $timing
+
+write_db $b0_dir/8_eco.odb
+write_def $b0_dir/8_eco.def

@@ -1,0 +1,25 @@
+# Settings of the B0 ECO alone, kept apart so that a change here redoes only that stage.
+
+# electrical repair
+# Share of each slew limit kept in hand on the extracted wires, in percent.
+set eco_b0_slew_margin 5
+# Classes of the slew counts ahead of the units, each a name and patterns on net and cell names.
+set eco_b0_net_classes {}
+
+# hold repair
+# Every corner keeps this much hold slack, in ps, over the 10 ps of uncertainty, and the repair
+# aims at the margin. The kit's delay cells are freed for it alone.
+set eco_b0_hold_target 1.0
+set eco_b0_hold_margin 4.0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_b0_hold_share 8
+
+# setup repair
+set eco_b0_setup_margin 0
+
+# rounds of each class, passes over the classes, routes of one round's nets, and the share
+# of instances that may move
+set eco_b0_rounds 4
+set eco_b0_passes 2
+set eco_b0_route_tries 3
+set eco_b0_move_limit 3.0

@@ -1,0 +1,77 @@
+include = "signoff/uoc_top.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# The layout judged is the final one unless a run names another stage (-D layout=6_cts).
+[vars]
+layout = "final"
+
+[files]
+synth = "build/uoc_top/synth.v"
+def = "build/uoc_top_b0/$layout.def"
+gds = "build/uoc_top_b0/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/uoc_top_b0/uoc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/uoc_top_b0/uoc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0, "u_train/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones and the chains are stitched after global placement; each top chain runs on through the partitions' chains, so the partitions' scan inputs are rewired, and they act only in shift"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# The partitions' views are written from their B0 layouts, one session a corner, and each
+# partition's whole B0 run stands in the folder that its configuration writes by default.
+[[macro]]
+name = "uoc_bank"
+lef = "build/uoc_bank_b0/final_views/uoc_bank.lef"
+gds = "build/uoc_bank_b0/final.gds"
+report = "build/signoff/uoc_bank_b0/report.json"
+lib = { slow = "build/uoc_bank_b0/final_views/uoc_bank_SS.lib", typical = "build/uoc_bank_b0/final_views/uoc_bank_TT.lib", fast = "build/uoc_bank_b0/final_views/uoc_bank_FF.lib" }
+
+[[macro]]
+name = "uoc_train"
+lef = "build/uoc_train_b0/final_views/uoc_train.lef"
+gds = "build/uoc_train_b0/final.gds"
+report = "build/signoff/uoc_train_b0/report.json"
+lib = { slow = "build/uoc_train_b0/final_views/uoc_train_SS.lib", typical = "build/uoc_train_b0/final_views/uoc_train_TT.lib", fast = "build/uoc_train_b0/final_views/uoc_train_FF.lib" }
+
+# Each partition's supply pins carry its full power, its cells and memories on the workload,
+# at the typical corner. The figures are the power checks of the partitions' own sign-off
+# (signoff/uoc_bank.toml and signoff/uoc_train.toml, power alone) on their routed A0 layouts:
+# 33.22 mW for a bank (27.06 mW of it in the memories) and 5.13 mW for training. They have not
+# been measured again on the B0 layouts, whose ECO adds some tens of buffers to each.
+[power]
+macro_mw = { uoc_bank = 33.22, uoc_train = 5.13 }
+
+# The B0 ECO starts from the A0 routed layout, which sign-off reads as DEF. Cells may be added
+# and resized, and up to 3% of the instances may move, so the placement is not kept.
+[frozen]
+start = "build/uoc_top/final.def"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
