@@ -412,3 +412,15 @@ Sign-off's DRC ran on 320 of the top's 1,600 windows, 45 of the bank's 225 and 3
 partition's 91, which it draws at random. The macros have no layout and stand as their LEF pins
 in DRC and LVS. Power, IR drop and the macros' timing rest on the memories' typical-only views and
 are estimates.
+
+The second clean run of bfe267f began at 12:15. Its partition runs and every own check passed::
+
+   SIGNOFF PASS uoc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS uoc_train: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS slvt uoc_top: 0 of 39571 cells SLVT, 0.0% (limit 35%) in build/uoc_top/final.def
+   PASS hold_buffers uoc_top: 1040 hold buffers, 81.0 of 5520.7 um2, 1.47% (limit under 8%) in build/uoc_top/final.def
+   checks: 0 of 10 failed
+
+Its top sign-off run was killed by the kernel's out-of-memory killer after the mutant check,
+while other runs shared the machine, and was started again on the same clean build. The top's
+layout there is the one of c9dd7dc, whose run passed.
