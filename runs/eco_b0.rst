@@ -38,10 +38,10 @@ training partition's B0 databases were built from them; the move check compares 
 
 The partitions' B0 sign-off runs (``signoff/uoc_bank_b0.toml`` and ``signoff/uoc_train_b0.toml``,
 on the working tree that became d69c014) passed every check but ``record``, which fails until the run has
-rows in ``runs/signoff.csv``::
+rows in ``runs/signoff.csv``. Repeated with ``--record`` at 2d9a642, they pass::
 
-   SIGNOFF FAIL uoc_bank_b0 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
-   SIGNOFF FAIL uoc_train_b0 (not signed off): 28 passed; failed: record; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_bank_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS uoc_train_b0: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 Their earlier runs with ``--only sdc,electrical,slack`` showed sign-off holding B0 to its own
 limits: bank hold +8.2 ps and training +5.0 ps at FF with the 10 ps uncertainty, setup +119.2 ps
