@@ -28,6 +28,7 @@ $(B0_DIR)/%.sdc: FORCE
 # The B0 partitions come first at the top, each from its own make with every level setting named.
 $(B0_PARTITION_LEFS) $(B0_PARTITION_LIBS) $(B0_PARTITION_GDS): FORCE
 	$(MAKE) LEVEL=$(patsubst %_b0,%,$(word 2,$(subst /, ,$@))) LEVEL_DIR=build/$(patsubst %_b0,%,$(word 2,$(subst /, ,$@))) \
+	  B0_DIR=build/$(word 2,$(subst /, ,$@)) \
 	  FLOORPLAN_TCL=flow/$(patsubst %_b0,%,$(word 2,$(subst /, ,$@)))/floorplan.tcl \
 	  SDC=constraints/$(patsubst %_b0,%,$(word 2,$(subst /, ,$@))).func.sdc final_b0
 

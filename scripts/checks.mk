@@ -26,7 +26,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -292,3 +292,17 @@ report-clock-gates:
 	    || { tail -3 $(CHECK_DIR)/clock_gates_$$corner.log; exit 1; }; \
 	  sed -n '/mean clock arrival of all/,$$p' $(CHECK_DIR)/clock_gates_$$corner.log; \
 	done
+
+# B0 limits in the patched constraints, which sign-off reads as given
+.PHONY: check-b0-limits check-cases-b0-limits
+check-b0-limits:
+	@mkdir -p $(CHECK_DIR)/b0_sdc
+	@for sdc in constraints/*.sdc; do \
+	  patch -s -o - $$sdc eco/$$(basename $$sdc).patch > $(CHECK_DIR)/b0_sdc/$$(basename $$sdc) || exit 1; \
+	done
+	@$(CHECK_RUN) b0_limits $(CHECK_DIR)/logs/b0_limits.log scripts/check_b0_limits.sh $(CHECK_DIR)/b0_sdc/*.sdc
+
+# An A0 constraint file, copied unpatched, must fail.
+check-cases-b0-limits:
+	@$(CHECK_RUN) --fail --naming "under 10 ps" b0_limits $(CHECK_DIR)/cases/b0_limits.log \
+	  scripts/check_b0_limits.sh $(CASES)/b0_unpatched.sdc

@@ -489,26 +489,35 @@ proc route_again {nets name} {
   fail "$left routing markers left in $name"
 }
 
-# A new cell joins the region that it was put in, since the legalizer keeps every other cell
-# out of a region: at the top the ops queue's new scan_en buffers were pushed to the region's
-# west edge, where 145 routing markers were left among them.
+# A new cell joins the region that holds most of its loads, since the legalizer keeps every
+# other cell out of a region. At the top the ops queue's scan_en buffers stood outside its
+# region's edges with 50 um wires into it, and without this their new buffers were put there
+# too, with 157 ps of slew after the first round and 145 routing markers after the second.
 proc join_regions {insts} {
-  global block
   foreach inst $insts {
     if {[$inst getRegion] ne "NULL" || [$inst isFixed]} {
       continue
     }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region [$block getRegions] {
-      foreach boundary [$region getBoundaries] {
-        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
-          $region addInst $inst
-          break
+    set counts {}
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        incr loads
+        set region [[$load getInst] getRegion]
+        if {$region ne "NULL"} {
+          dict incr counts [$region getName]
         }
       }
-      if {[$inst getRegion] ne "NULL"} {
+    }
+    dict for {name count} $counts {
+      if {2 * $count > $loads} {
+        [[ord::get_db_block] findRegion $name] addInst $inst
         break
       }
     }
@@ -559,10 +568,14 @@ proc repair_round {class name} {
   }
 
   set changed {}
+  set added {}
   set held {}
   foreach inst [$block getInsts] {
     set inst_name [$inst getName]
-    if {![dict exists $before $inst_name] || [lindex [dict get $before $inst_name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $inst_name]} {
+      lappend changed $inst
+      lappend added $inst
+    } elseif {[lindex [dict get $before $inst_name] 0] ne [[$inst getMaster] getName]} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -582,7 +595,7 @@ proc repair_round {class name} {
       }
     }
   }
-  join_regions $changed
+  join_regions $added
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
