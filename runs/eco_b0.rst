@@ -47,9 +47,19 @@ Their earlier runs with ``--only sdc,electrical,slack`` showed sign-off holding 
 limits: bank hold +8.2 ps and training +5.0 ps at FF with the 10 ps uncertainty, setup +119.2 ps
 and +40.3 ps at SS, and no pin over 90 ps.
 
-The top's ECO is not finished. Its scan enable tree holds nearly all of its pins over 90 ps, and
-the second slew round, 375 new or resized cells on that tree, left 145, 69 and then 114 routing
-markers in three tries of incremental routing, most at the hub, so the stage fails there. The
+The top's ECO is not finished. Its scan enable tree holds nearly all of its pins over 90 ps. An
+earlier version of the stage left 145, 69 and then 114 routing markers at the hub in its second
+slew round. With each new cell joining the region that holds most of its loads, the rounds took
+the pins over 90 ps from 94 to 9, 4, 5, 5, 4, 3 and 4, and the stage ends with 4 scan enable
+buffer inputs at up to 100.1 ps and fails (its database is kept as ``8_eco_failed.odb``). It had
+then added 1,089 cells, resized 483 and moved 426 of 52,459 (0.81%), with hold +4.6 ps at FF and
+setup +55.9 ps at SS. The
 top's B0 database, its views, its sign-off run, the flat timing of B0 and the proof of each B0
 netlist against its A0 netlist were therefore not made. Release 1.0, whose bar is SIGNOFF PASS at
 every level of both revisions from one clean run, was not run.
+
+Sign-off reads the B0 limits from the patched constraints alone. A B0 configuration cannot set
+``max_slew_ns`` against the included locked file, and a tighter clock uncertainty there validates
+but does not bind (the A0 constraints with 5 ps still passed ``sdc``). This stands in
+``signoff/pending`` as a fault of the command, and ``make check-b0-limits`` holds each patched
+constraint file to 10 ps and 90 ps; ``make check-cases`` shows it failing on an unpatched copy.
