@@ -423,5 +423,6 @@ The second clean run of bfe267f began at 12:15. Its partition runs and every own
 
 Its top sign-off run was killed by the kernel's out-of-memory killer after the mutant check,
 while other runs shared the machine, and again when it was started a second time on the same
-clean build beside the B0 partitions' runs. It was not run a third time. The top's layout there
-is the one of c9dd7dc, whose run passed, so the top's verdict at bfe267f rests on that run.
+clean build beside the B0 partitions' runs. A third run on the same clean build, with the machine otherwise idle, passed::
+
+   SIGNOFF PASS uoc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
