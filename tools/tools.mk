@@ -13,6 +13,8 @@ PNR_LOG_FAULTS := '\[WARNING STA-[0-9]+\] .* not found'
 # equivalence
 EQ_TOOL := eqcheck
 EQ_RUN_SCRIPT := tools/eqcheck.sh
+# a netlist against another, register by register
+EQ_NETLISTS_SCRIPT := tools/eqcheck_netlists.sh
 
 # simulation
 SIM_TOOL := poppy
