@@ -362,6 +362,7 @@ proc census {} {
   dict for {name signature} $start_clock_wiring {
     if {[dict get $wiring $name] ne $signature} {
       incr changed
+      puts "eco_b0: clock net $name has other wiring than in A0"
     }
   }
   dict set counts clock_wiring $changed
@@ -494,8 +495,9 @@ proc route_again {nets name} {
 # region's edges with 50 um wires into it, and without this their new buffers were put there
 # too, with 157 ps of slew after the first round and 145 routing markers after the second.
 proc join_regions {insts} {
+  global repeaters
   foreach inst $insts {
-    if {[$inst getRegion] ne "NULL" || [$inst isFixed]} {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [dict exists $repeaters [$inst getName]]} {
       continue
     }
     set counts {}
@@ -524,6 +526,76 @@ proc join_regions {insts} {
   }
 }
 
+# Repeaters on one-load nets that stay over their slew limit on the extracted wires. The
+# electrical repair plans on global routes and left such nets at the top's north edge and hub
+# (a BUFx8 driving 100 um to one buffer read 100.1 ps at SS after eight rounds), so each gets
+# one buffer halfway along, before the repair of the round. Nets with more loads are left to
+# the repair. Returns the number of buffers put in.
+set repeaters {}
+proc split_long_nets {} {
+  global block corners clock_nets eco_b0_repeater repeaters
+  set nets {}
+  foreach corner $corners {
+    foreach {name slew is_clock} [slew_pins $corner] {
+      set net [pin_net $name]
+      if {$is_clock || $net eq "NULL" || [$net getName] in $nets} {
+        continue
+      }
+      lappend nets [$net getName]
+    }
+  }
+  set count 0
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $driver] != 1 || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+      puts "eco_b0: net $net_name over its slew limit has [llength $loads] loads, left to the repair"
+      continue
+    }
+    lassign [[lindex $driver 0] getAvgXY] found x0 y0
+    lassign [[lindex $loads 0] getAvgXY] found x1 y1
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($x0 + $x1) / 2.0 / $dbu}]
+    set y [expr {($y0 + $y1) / 2.0 / $dbu}]
+    set load [lindex $loads 0]
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    # A clock sink is kept from the repairs, and the repeater leaves it where and as it is.
+    set kept [[$load getInst] isDoNotTouch]
+    [$load getInst] setDoNotTouch 0
+    set repeater [insert_buffer -buffer_cell $eco_b0_repeater -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_repeater -net_name eco_repeater_net]
+    [$load getInst] setDoNotTouch $kept
+    # The repeater joins the region in which it stands, and no other: the legalizer keeps a
+    # cell outside a region that it has not joined, and had put two of them 44 um east of their
+    # places, on the far side of the region that their nets cross, with 116 ps at their inputs.
+    set inst [$block findInst [get_full_name $repeater]]
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x * $dbu >= [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu >= [$box yMin] && $y * $dbu < [$box yMax]} {
+          $region addInst $inst
+          break
+        }
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        break
+      }
+    }
+    dict set repeaters [$inst getName] 1
+    puts [format "eco_b0: repeater on %s at (%.1f, %.1f), %.1f um from its driver" $net_name $x $y \
+      [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 / $dbu}]]
+    incr count
+  }
+  return $count
+}
+
 # One round of repair of one class. New and resized cells are legalized with every other cell
 # LOCKED, and the nets of new, resized and removed cells are routed again. Returns the number
 # of new or resized cells.
@@ -545,6 +617,7 @@ proc repair_round {class name} {
     slew {
       constraints func 1
       scan_enable_touch 0
+      split_long_nets
       repair_design -slew_margin $eco_b0_slew_margin
       scan_enable_touch 1
     }

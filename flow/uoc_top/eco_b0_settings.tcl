@@ -3,6 +3,8 @@
 # electrical repair
 # Share of each slew limit kept in hand on the extracted wires, in percent.
 set eco_b0_slew_margin 5
+# Repeater put halfway along a one-load net that stays over its slew limit on extracted wires.
+set eco_b0_repeater BUFx4f_ASAP7_75t_R
 # Classes of the slew counts ahead of the units, each a name and patterns on net, cell and pin
 # names: the spine takes the banks' responses and their steering, the fill bus the stage that
 # fans out to all four banks, then the ops queue.
