@@ -159,43 +159,78 @@ $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
 	$(foreach corner,$(FINAL_VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))
 
-# every level to GDS, the top on the routed partitions, then sign-off and the own checks
-# Every step runs even after a failure, so that one run shows all that fails.
+# every level of both revisions to GDS, then sign-off and the own checks
+# A0 is built first, the B0 ECO then runs on each level's A0 layout. Every step runs even after
+# a failure, so that one run shows all that fails. The partitions' sign-off runs, A0 then B0 for
+# each, go on beside the top's builds, each with its output in a log; the top's two runs need
+# the partitions' reports and run side by side after them. SIGNOFF_ARGS goes to every run
+# (--record, or --release).
 .PHONY: signoff handoff
-# The partitions' sign-off runs go on beside the top's build, each with its output in a log.
+SIGNOFF_PARTITIONS := uoc_bank uoc_train
+SIGNOFF_REVISIONS := a0 b0
+signoff_config = signoff/$(1)$(if $(filter b0,$(2)),_b0).toml
+signoff_name = $(1)$(if $(filter b0,$(2)),_b0)
+define signoff_level
+	{ signoff run $(call signoff_config,$(1),$(2)) --out build/signoff/$(call signoff_name,$(1),$(2)) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(call signoff_name,$(1),$(2)).log 2>&1; \
+	  echo $$? > build/signoff/$(call signoff_name,$(1),$(2)).status; }
+endef
+SIGNOFF_RUNS := $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_PARTITIONS) uoc_top,$(call signoff_name,$(level),$(revision))))
 signoff:
-	@failed=0; mkdir -p build/signoff; \
-	$(MAKE) LEVEL=uoc_bank final || failed=$$((failed + 1)); \
-	$(MAKE) LEVEL=uoc_train final || failed=$$((failed + 1)); \
-	for level in uoc_bank uoc_train; do \
-	  { signoff run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_ARGS) > build/signoff/$$level.log 2>&1; \
-	    echo $$? > build/signoff/$$level.status; } & \
+	@failed=0; mkdir -p build/signoff; rm -f build/signoff/*.status; \
+	for level in $(SIGNOFF_PARTITIONS); do \
+	  $(MAKE) LEVEL=$$level final || failed=$$((failed + 1)); \
+	  $(MAKE) LEVEL=$$level eco_b0 || failed=$$((failed + 1)); \
 	done; \
+	$(foreach level,$(SIGNOFF_PARTITIONS),{ $(call signoff_level,$(level),a0); $(call signoff_level,$(level),b0); } &) \
 	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
-	signoff run signoff/uoc_top.toml --out build/signoff/uoc_top $(SIGNOFF_ARGS) || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views eco_b0 || failed=$$((failed + 1)); \
 	wait; \
-	for level in uoc_bank uoc_train; do \
-	  cat build/signoff/$$level.log; \
-	  [ "$$(cat build/signoff/$$level.status)" = 0 ] || failed=$$((failed + 1)); \
+	$(call signoff_level,uoc_top,a0) & $(call signoff_level,uoc_top,b0) & wait; \
+	for run in $(SIGNOFF_RUNS); do \
+	  cat build/signoff/$$run.log; \
+	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	$(MAKE) checks || failed=$$((failed + 1)); \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  $(MAKE) REVISION=$$revision checks || failed=$$((failed + 1)); \
+	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) -s LEVEL=$$level eqcheck_b0 || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) handoff || failed=$$((failed + 1)); \
+	for run in $(SIGNOFF_RUNS); do \
+	  echo "$$run: $$(tail -1 build/signoff/$$run.log)"; \
+	done; \
 	echo "signoff: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off views of every level: GDS, LEF, Liberty a corner, netlist, parasitics and constraints
+# hand-off of both revisions: for each level GDS, LEF, Liberty a corner, netlist, parasitics a
+# corner, constraints a mode and the clock latencies; for B0 also the ECO's scripts, patches and
+# its changes against A0.
 HANDOFF_DIR := build/handoff
 handoff:
-	$(MAKE) LEVEL=uoc_bank final
-	$(MAKE) LEVEL=uoc_train final
-	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final
+	$(MAKE) LEVEL=uoc_bank final eco_b0
+	$(MAKE) LEVEL=uoc_train final eco_b0
+	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final eco_b0
+	@rm -rf $(HANDOFF_DIR)
+	@for revision in a0 b0; do \
+	  for level in $(LEVELS); do \
+	    src=build/$$level; sdc=constraints; [ $$revision = b0 ] && src=build/$${level}_b0 && sdc=$$src; \
+	    out=$(HANDOFF_DIR)/$$revision/$$level; mkdir -p $$out; \
+	    cp $$src/final.gds $$out/$$level.gds; \
+	    cp $$src/final.v $$out/$$level.v; \
+	    for corner in $(FINAL_VIEW_CORNERS); do cp $$src/final_views/$${level}_$$corner.spef $$out/; done; \
+	    cp $$src/final_views/$$level.lef $$src/final_views/$${level}_*.lib $$out/; \
+	    cp $$src/final_views/$${level}_*.latency $$out/; \
+	    cp $$sdc/$$level.func.sdc $$sdc/$$level.shift.sdc $$out/; \
+	  done; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/b0/eco
+	@cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl $(HANDOFF_DIR)/b0/eco/
 	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp build/$$level/final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
-	  cp build/$$level/final.v $(HANDOFF_DIR)/$$level/$$level.v; \
-	  cp build/$$level/final.spef $(HANDOFF_DIR)/$$level/$$level.spef; \
-	  cp build/$$level/final_views/$$level.lef build/$$level/final_views/$${level}_*.lib $(HANDOFF_DIR)/$$level/; \
-	  cp build/$$level/final_views/$${level}_*.latency $(HANDOFF_DIR)/$$level/; \
-	  cp constraints/$$level.*.sdc $(HANDOFF_DIR)/$$level/; \
+	  cp flow/$$level/eco_b0_settings.tcl $(HANDOFF_DIR)/b0/eco/$${level}_eco_b0_settings.tcl; \
+	  python3 scripts/check_eco_changes.py build/$$level/final.def build/$${level}_b0/final.def \
+	    > $(HANDOFF_DIR)/b0/eco/$${level}_changes.txt || exit 1; \
 	done
 	@ls -R $(HANDOFF_DIR)
 

@@ -1,7 +1,19 @@
 # The project's own checks of the targets that sign-off does not measure. Each prints one PASS or
 # FAIL line a level and fails the target on any FAIL. CHECK_STAGE names the layout that is read.
 CHECK_STAGE ?= final
-CHECK_DIR := build/work_checks
+# REVISION=b0 reads each level's B0 layout, build/LEVEL_b0, with its patched constraints, and
+# the B0 partitions' views at the top.
+REVISION ?= a0
+ifeq ($(REVISION),b0)
+REV := _b0
+else ifeq ($(REVISION),a0)
+REV :=
+else
+$(error REVISION is a0 or b0, not $(REVISION))
+endif
+CHECK_DIR := build/work_checks$(REV)
+# constraints of $(1) level in $(2) mode for the revision
+check_sdc = $(if $(REV),build/$(1)$(REV)/$(1).$(2).sdc,constraints/$(1).$(2).sdc)
 CHECK_LEVELS := uoc_bank uoc_train uoc_top
 CHECK_RUN := scripts/run_check.sh
 CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -10,7 +22,7 @@ CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_MACRO_LEFS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
 # The top is routed on the partitions' routed views, which a clean build alone writes.
-CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)/final_views/$(partition).lef)
+CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)$(REV)/final_views/$(partition).lef)
 
 .PHONY: checks check-slvt check-hold-buffers check-utilization check-clock-gate check-clock-gate-level
 .PHONY: check-cases check-cases-layout
@@ -26,14 +38,14 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits check-cases-eqcheck-b0
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
 	@failed=0; \
 	for level in $(2); do \
 	  blocks=; [ $$level = uoc_top ] && blocks="$(CHECK_BLOCK_LEFS)"; \
-	  CHECK_DEF=build/$$level/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	  CHECK_DEF=build/$$level$(REV)/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
 	  CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS)" CHECK_BLOCK_LEFS="$$blocks" \
 	  $(CHECK_RUN) $(1) $(CHECK_DIR)/logs/$(1)_$$level.log $(PNR_RUN) scripts/check_$(1).tcl \
 	    || failed=$$((failed + 1)); \
@@ -55,7 +67,7 @@ check-cell-count:
 	for level in $(CHECK_LEVELS); do \
 	  blocks=; [ $$level = uoc_top ] && blocks="$(CHECK_BLOCK_LEFS)"; \
 	  log=$(CHECK_DIR)/logs/cell_count_$$level.log; \
-	  verdict=$$(CHECK_DEF=build/$$level/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	  verdict=$$(CHECK_DEF=build/$$level$(REV)/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
 	    CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS)" CHECK_BLOCK_LEFS="$$blocks" \
 	    $(CHECK_RUN) cell_count $$log $(PNR_RUN) scripts/count_cells.tcl) || failed=$$((failed + 1)); \
 	  grep "^$$level " $$log; \
@@ -144,7 +156,7 @@ flat_libs = $(subst _SS_,_$(1)_,$(STD_LIBS)) $(FLAT_MACRO_LIBS)
 check-flat-estimates:
 	@mkdir -p $(FLAT_DIR)
 	@for level in $(CHECK_LEVELS); do \
-	  CHECK_ODB=build/$$level/$(CHECK_STAGE).odb CHECK_OUT=$(FLAT_DIR)/$$level \
+	  CHECK_ODB=build/$$level$(REV)/$(CHECK_STAGE).odb CHECK_OUT=$(FLAT_DIR)/$$level \
 	    $(PNR_RUN) scripts/write_estimates.tcl > $(FLAT_DIR)/$$level.log 2>&1 \
 	    || { tail -5 $(FLAT_DIR)/$$level.log; echo "FAIL flat_timing: no estimates for $$level"; exit 1; }; \
 	done
@@ -159,7 +171,7 @@ endef
 check-flat-timing:
 	@failed=0; \
 	$(foreach mode,func shift,$(foreach corner,SS FF, \
-	  $(call flat_run,$(mode),$(corner),constraints/uoc_top.$(mode).sdc,$(mode)_$(corner)) || failed=$$((failed + 1));)) \
+	  $(call flat_run,$(mode),$(corner),$(call check_sdc,uoc_top,$(mode)),$(mode)_$(corner)) || failed=$$((failed + 1));)) \
 	[ $$failed -eq 0 ]
 
 .PHONY: check-cases-flat
@@ -209,14 +221,14 @@ POWER_INSTANCES_uoc_bank := dut/u_bank0 dut/u_bank1 dut/u_bank2 dut/u_bank3
 POWER_INSTANCES_uoc_train := dut/u_train
 POWER_INSTANCES_uoc_top := dut
 POWER_VIEWS := $(if $(filter final,$(CHECK_STAGE)),final_views,views)
-POWER_PARTITION_LIBS := $(foreach partition,uoc_bank uoc_train,build/$(partition)/$(POWER_VIEWS)/$(partition)_SS.lib)
+POWER_PARTITION_LIBS := $(foreach partition,uoc_bank uoc_train,build/$(partition)$(REV)/$(POWER_VIEWS)/$(partition)_SS.lib)
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # $(1) level, $(2) netlist, $(3) work folder, $(4) log, $(5) --fail and what a bad case must name
 define power_run
 	$(CHECK_RUN) $(5) idle_power $(4) python3 scripts/check_power.py --level $(1) \
 	  --instances "$(POWER_INSTANCES_$(1))" --netlist $(2) --spef $(FLAT_DIR)/$(1).spef \
-	  --sdc constraints/$(1).func.sdc --libs "$(call flat_libs,TT) $(if $(filter uoc_top,$(1)),$(POWER_PARTITION_LIBS))" \
+	  --sdc $(call check_sdc,$(1),func) --libs "$(call flat_libs,TT) $(if $(filter uoc_top,$(1)),$(POWER_PARTITION_LIBS))" \
 	  --rtl "$(filter-out rtl/$(1).sv,$(DESIGN_RTL))" --bench "$(BENCH_FILES)" \
 	  --models "$(MEMORY_MODELS) $(CELL_MODELS)" --sim tools/sim_gates.sh --timer "$(PNR_RUN)" \
 	  $(6) --work $(3)
@@ -250,8 +262,8 @@ check-memory-clocks:
 	@$(CHECK_MAKE) LEVEL=uoc_bank check-memory-clocks-level
 
 check-memory-clocks-level:
-	@CHECK_ODB=build/$(LEVEL)/$(CHECK_STAGE).odb CHECK_SPEF=build/$(LEVEL)/$(CHECK_STAGE).spef \
-	  CHECK_SDC=constraints/$(LEVEL).func.sdc CHECK_LEAD_WINDOW="$(MEMORY_LEAD_WINDOW)" CHECK_FAST_LEAD=$(MEMORY_FAST_LEAD) \
+	@CHECK_ODB=build/$(LEVEL)$(REV)/$(CHECK_STAGE).odb CHECK_SPEF=build/$(LEVEL)$(REV)/$(CHECK_STAGE).spef \
+	  CHECK_SDC=$(call check_sdc,$(LEVEL),func) CHECK_LEAD_WINDOW="$(MEMORY_LEAD_WINDOW)" CHECK_FAST_LEAD=$(MEMORY_FAST_LEAD) \
 	  $(CHECK_RUN) $(CHECK_FAIL) memory_clock_lead $(CHECK_DIR)/logs/memory_clocks_$(LEVEL)$(CHECK_SUFFIX).log \
 	  $(PNR_RUN) scripts/check_memory_clocks.tcl
 
