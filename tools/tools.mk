@@ -5,6 +5,9 @@ SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
 # place and route
 PNR_TOOL := laypnr
 PNR_RUN = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+# the tool's own options that a stage adds to standard commands
+PNR_OPTIONS := tools/route_options.tcl
+export PNR_OPTIONS
 
 # A name in the constraints that matches nothing is only a warning to the timer, so a stage
 # fails on these lines of its log.
