@@ -34,7 +34,7 @@ $(B0_PARTITION_LEFS) $(B0_PARTITION_LIBS) $(B0_PARTITION_GDS): FORCE
 
 # ECO
 $(B0_DIR)/8_eco.md5: $(B0_SDC) $(B0_SHIFT_SDC) $(B0_PARTITION_LEFS) $(B0_PARTITION_LIBS) FORCE
-	$(call stamp,$(LEVEL_DIR)/final.odb $(B0_SDC) $(B0_SHIFT_SDC) flow/common/eco_b0.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/eco_b0_settings.tcl $(B0_PARTITION_LIBS),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE))
+	$(call stamp,$(LEVEL_DIR)/final.odb $(B0_SDC) $(B0_SHIFT_SDC) flow/common/eco_b0.tcl flow/common/checks.tcl $(PNR_OPTIONS) flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/eco_b0_settings.tcl $(B0_PARTITION_LIBS),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
 $(B0_DIR)/8_eco.odb: $(B0_DIR)/8_eco.md5
 	@mkdir -p $(B0_DIR)/reports $(B0_DIR)/logs

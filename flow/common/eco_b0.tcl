@@ -1,6 +1,9 @@
 source $env(FLOW_DIR)/$env(LEVEL)/settings.tcl
 source $env(FLOW_DIR)/$env(LEVEL)/eco_b0_settings.tcl
 source $env(FLOW_DIR)/common/checks.tcl
+# The router's own options for nets that it must not move; the file's procs return an empty
+# list for a router that has none.
+source $env(PNR_OPTIONS)
 set b0_dir $env(B0_DIR)
 set report_dir $b0_dir/reports
 file mkdir $report_dir
@@ -120,6 +123,29 @@ proc clock_wiring {} {
 }
 set start_clock_wiring [clock_wiring]
 
+# The router may still move a sound clock wire aside to make way for a new one (on the top it
+# moved one segment of the south clock trunk two tracks). Such a move is allowed only where
+# the late arrival at every load pin of the moved net, on extracted wires, stays within
+# eco_b0_clock_shift ps of A0's, so that the tree's timing is A0's.
+proc clock_load_arrivals {names} {
+  global clock_nets
+  set arrivals {}
+  foreach name $names {
+    foreach iterm [[dict get $clock_nets $name] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $pin_name]
+      if {$pin eq ""} {
+        error "eco_b0: no clock pin $pin_name"
+      }
+      dict set arrivals $pin_name [sta::pin_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
 # scan enable tree
 # Both modes hold scan_en by case analysis, which hides its tree from the electrical repair, so
 # the case is lifted for the slew counts and repairs. The tree stays dont_touch, as the
@@ -158,9 +184,21 @@ proc scan_enable_touch {value} {
 # repaired in each mode as sign-off reads it, since the case analysis picks the scan flops'
 # conditional arcs: on an earlier A0 bank, scan_en free read the fast-corner hold at 1.8 ps and
 # the functional mode at 1.2 ps.
+#
+# The data transition limit is judged eco_b0_slew_aim_margin percent under the constraints'
+# own: sign-off times the slow corner with maximum RC, where the top's first B0 layout read
+# 4 pins at up to 93.3 ps that this stage's extraction had under 90 ps.
 proc constraints {mode free} {
-  global block mode_sdcs
-  read_sdc [dict get $mode_sdcs $mode]
+  global block mode_sdcs eco_b0_slew_aim_margin
+  set sdc [dict get $mode_sdcs $mode]
+  read_sdc $sdc
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^set_max_transition ([0-9.]+) \[current_design\]} $text -> limit]} {
+    error "eco_b0: $sdc sets no data transition limit on the design"
+  }
+  set_max_transition [expr {$limit * (1.0 - $eco_b0_slew_aim_margin / 100.0)}] [current_design]
   if {$free && [$block findBTerm scan_en] ne "NULL"} {
     unset_case_analysis [get_ports scan_en]
   }
@@ -322,7 +360,7 @@ proc layout_changes {} {
 # free, hold by mode and corner, setup at the slow corner, the hold-buffer share and the
 # changes against A0.
 proc census {} {
-  global corners eco_b0_hold_target start_clock_wiring scan_enable_nets
+  global corners eco_b0_hold_target start_clock_wiring start_clock_arrivals scan_enable_nets
   lassign [scan_enable_tree] tree_nets
   set scan_enable_nets {}
   foreach net $tree_nets {
@@ -358,14 +396,21 @@ proc census {} {
   dict set counts hold_buffers [hold_buffer_share]
   dict set counts changes [layout_changes]
   set wiring [clock_wiring]
-  set changed 0
+  set changed {}
   dict for {name signature} $start_clock_wiring {
     if {[dict get $wiring $name] ne $signature} {
-      incr changed
-      puts "eco_b0: clock net $name has other wiring than in A0"
+      lappend changed $name
     }
   }
-  dict set counts clock_wiring $changed
+  set shift 0.0
+  dict for {pin arrival} [clock_load_arrivals $changed] {
+    set pin_shift [expr {abs($arrival - [dict get $start_clock_arrivals $pin])}]
+    set shift [expr {max($shift, $pin_shift)}]
+  }
+  foreach name $changed {
+    puts "eco_b0: clock net $name has other wiring than in A0"
+  }
+  dict set counts clock_wiring [list [llength $changed] $shift]
   return $counts
 }
 
@@ -395,7 +440,9 @@ proc census_lines {counts} {
   lassign [dict get $counts changes] added resized moved removed total share
   lappend lines [format "changes against A0: %d added, %d resized, %d moved (%.2f%% of %d instances), %d removed" \
     $added $resized $moved $share $total $removed]
-  lappend lines "clock nets with other wiring than in A0: [dict get $counts clock_wiring]"
+  lassign [dict get $counts clock_wiring] changed shift
+  lappend lines [format "clock nets with other wiring than in A0: %d, their load pins' arrival moved at most %.2f ps" \
+    $changed $shift]
   return $lines
 }
 
@@ -468,7 +515,7 @@ proc route_again {nets name} {
     global_route -end_incremental
     set report $report_dir/8_eco_drc_$name.rpt
     detailed_route -output_drc $report -bottom_routing_layer $bottom_layer \
-      -top_routing_layer $top_layer -verbose 1
+      -top_routing_layer $top_layer -verbose 1 {*}[route_options_frozen [dict keys $clock_nets]]
     set channel [open $report]
     set text [read $channel]
     close $channel
@@ -526,14 +573,16 @@ proc join_regions {insts} {
   }
 }
 
-# Repeaters on one-load nets that stay over their slew limit on the extracted wires. The
+# Repeaters on nets of a few loads that stay over their slew limit on the extracted wires. The
 # electrical repair plans on global routes and left such nets at the top's north edge and hub
-# (a BUFx8 driving 100 um to one buffer read 100.1 ps at SS after eight rounds), so each gets
-# one buffer halfway along, before the repair of the round. Nets with more loads are left to
-# the repair. Returns the number of buffers put in.
+# (a BUFx8 driving 100 um to one buffer read 100.1 ps at SS after eight rounds, and after
+# repeaters on one-load nets, nets of two loads stayed at up to 94 ps), so each gets one buffer
+# halfway between its driver and the centre of its loads, which drives all the loads, before
+# the repair of the round. Nets of more than eco_b0_repeater_loads loads are left to the
+# repair. Returns the number of buffers put in.
 set repeaters {}
 proc split_long_nets {} {
-  global block corners clock_nets eco_b0_repeater repeaters
+  global block corners clock_nets eco_b0_repeater eco_b0_repeater_loads repeaters
   set nets {}
   foreach corner $corners {
     foreach {name slew is_clock} [slew_pins $corner] {
@@ -545,6 +594,7 @@ proc split_long_nets {} {
     }
   }
   set count 0
+  set dbu [$block getDbUnitsPerMicron]
   foreach net_name $nets {
     set net [$block findNet $net_name]
     set driver {}
@@ -556,23 +606,34 @@ proc split_long_nets {} {
         lappend loads $iterm
       }
     }
-    if {[llength $driver] != 1 || [llength $loads] != 1 || [llength [$net getBTerms]]} {
+    if {[llength $driver] != 1 || [llength $loads] == 0 || [llength $loads] > $eco_b0_repeater_loads
+        || [llength [$net getBTerms]]} {
       puts "eco_b0: net $net_name over its slew limit has [llength $loads] loads, left to the repair"
       continue
     }
     lassign [[lindex $driver 0] getAvgXY] found x0 y0
-    lassign [[lindex $loads 0] getAvgXY] found x1 y1
-    set dbu [$block getDbUnitsPerMicron]
+    set x1 0.0
+    set y1 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set x1 [expr {$x1 + $x / double([llength $loads])}]
+      set y1 [expr {$y1 + $y / double([llength $loads])}]
+    }
     set x [expr {($x0 + $x1) / 2.0 / $dbu}]
     set y [expr {($y0 + $y1) / 2.0 / $dbu}]
-    set load [lindex $loads 0]
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    # A clock sink is kept from the repairs, and the repeater leaves it where and as it is.
-    set kept [[$load getInst] isDoNotTouch]
-    [$load getInst] setDoNotTouch 0
-    set repeater [insert_buffer -buffer_cell $eco_b0_repeater -load_pins $pin -location [list $x $y] \
+    set pins {}
+    set kept {}
+    foreach load $loads {
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      # A clock sink is kept from the repairs, and the repeater leaves it where and as it is.
+      lappend kept [$load getInst] [[$load getInst] isDoNotTouch]
+      [$load getInst] setDoNotTouch 0
+    }
+    set repeater [insert_buffer -buffer_cell $eco_b0_repeater -load_pins $pins -location [list $x $y] \
       -buffer_name eco_repeater -net_name eco_repeater_net]
-    [$load getInst] setDoNotTouch $kept
+    foreach {inst value} $kept {
+      $inst setDoNotTouch $value
+    }
     # The repeater joins the region in which it stands, and no other: the legalizer keeps a
     # cell outside a region that it has not joined, and had put two of them 44 um east of their
     # places, on the far side of the region that their nets cross, with 116 ps at their inputs.
@@ -589,8 +650,8 @@ proc split_long_nets {} {
       }
     }
     dict set repeaters [$inst getName] 1
-    puts [format "eco_b0: repeater on %s at (%.1f, %.1f), %.1f um from its driver" $net_name $x $y \
-      [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 / $dbu}]]
+    puts [format "eco_b0: repeater on %s (%d loads) at (%.1f, %.1f), %.1f um from its driver" $net_name \
+      [llength $loads] $x $y [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 / $dbu}]]
     incr count
   }
   return $count
@@ -707,6 +768,7 @@ proc write_round_report {name class round before after changed} {
 
 # first count on the extracted A0 wires
 extract
+set start_clock_arrivals [clock_load_arrivals [dict keys $clock_nets]]
 set counts [census]
 set summary [open $report_dir/8_eco_summary.rpt w]
 puts $summary "A0 layout, B0 constraints"
@@ -771,8 +833,9 @@ if {[lindex [dict get $counts hold_buffers] 1] >= $eco_b0_hold_share} {
 if {[lindex [dict get $counts changes] 5] > $eco_b0_move_limit} {
   lappend faults [format "%.2f%% of the instances moved" [lindex [dict get $counts changes] 5]]
 }
-if {[dict get $counts clock_wiring] > 0} {
-  lappend faults "[dict get $counts clock_wiring] clock nets with other wiring"
+lassign [dict get $counts clock_wiring] changed shift
+if {$shift > $eco_b0_clock_shift} {
+  lappend faults [format "%d clock nets with other wiring move their loads' arrival by %.2f ps" $changed $shift]
 }
 if {[llength $faults]} {
   fail [join $faults {, }]

@@ -3,8 +3,15 @@
 # electrical repair
 # Share of each slew limit kept in hand on the extracted wires, in percent.
 set eco_b0_slew_margin 5
-# Repeater put halfway along a one-load net that stays over its slew limit on extracted wires.
+# Share under the constraints' data transition limit at which every pin is judged, in percent:
+# sign-off read 4 scan enable pins at up to 93.3 ps on the first B0 layout, 3.7% over.
+set eco_b0_slew_aim_margin 5
+# Repeater put halfway between the driver and the loads of a net that stays over its slew
+# limit on extracted wires.
 set eco_b0_repeater BUFx4f_ASAP7_75t_R
+# Most loads of a net that gets a repeater: nets of two loads stayed at up to 94 ps with
+# repeaters on one-load nets alone.
+set eco_b0_repeater_loads 4
 # Classes of the slew counts ahead of the units, each a name and patterns on net, cell and pin
 # names: the spine takes the banks' responses and their steering, the fill bus the stage that
 # fans out to all four banks, then the ops queue.
@@ -30,3 +37,6 @@ set eco_b0_rounds 4
 set eco_b0_passes 2
 set eco_b0_route_tries 3
 set eco_b0_move_limit 3.0
+# Most that the router may move a clock load pin's late arrival, in ps, where it moves a
+# clock wire aside.
+set eco_b0_clock_shift 0.5

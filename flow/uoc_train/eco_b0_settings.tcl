@@ -3,8 +3,14 @@
 # electrical repair
 # Share of each slew limit kept in hand on the extracted wires, in percent.
 set eco_b0_slew_margin 5
-# Repeater put halfway along a one-load net that stays over its slew limit on extracted wires.
+# Share under the constraints' data transition limit at which every pin is judged, in percent:
+# the training partition's B0 sign-off read no data pin over 90 ps without it.
+set eco_b0_slew_aim_margin 0
+# Repeater put halfway between the driver and the loads of a net that stays over its slew
+# limit on extracted wires.
 set eco_b0_repeater BUFx4f_ASAP7_75t_R
+# Most loads of a net that gets a repeater: one, with which the level's B0 sign-off passed.
+set eco_b0_repeater_loads 1
 # Classes of the slew counts ahead of the units, each a name and patterns on net and cell names.
 set eco_b0_net_classes {}
 
@@ -25,3 +31,6 @@ set eco_b0_rounds 4
 set eco_b0_passes 2
 set eco_b0_route_tries 3
 set eco_b0_move_limit 3.0
+# Most that the router may move a clock load pin's late arrival, in ps, where it moves a
+# clock wire aside.
+set eco_b0_clock_shift 0.5
