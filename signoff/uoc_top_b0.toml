@@ -63,12 +63,11 @@ report = "build/signoff/uoc_train_b0/report.json"
 lib = { slow = "build/uoc_train_b0/final_views/uoc_train_SS.lib", typical = "build/uoc_train_b0/final_views/uoc_train_TT.lib", fast = "build/uoc_train_b0/final_views/uoc_train_FF.lib" }
 
 # Each partition's supply pins carry its full power, its cells and memories on the workload,
-# at the typical corner. The figures are the power checks of the partitions' own sign-off
-# (signoff/uoc_bank.toml and signoff/uoc_train.toml, power alone) on their routed A0 layouts:
-# 33.22 mW for a bank (27.06 mW of it in the memories) and 5.13 mW for training. They have not
-# been measured again on the B0 layouts, whose ECO adds some tens of buffers to each.
+# at the typical corner. The figures are the power checks of the partitions' own B0 sign-off
+# runs (signoff/uoc_bank_b0.toml and signoff/uoc_train_b0.toml) on their B0 layouts of 49f3f69:
+# 33.195 mW for a bank and 5.127 mW for training, rounded up.
 [power]
-macro_mw = { uoc_bank = 33.22, uoc_train = 5.13 }
+macro_mw = { uoc_bank = 33.20, uoc_train = 5.13 }
 
 # The B0 ECO starts from the A0 routed layout, which sign-off reads as DEF. Cells may be added
 # and resized, and up to 3% of the instances may move, so the placement is not kept.
