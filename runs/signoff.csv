@@ -23,18 +23,18 @@ uoc_bank_b0,bench_lines_per_kcycle,1000
 uoc_bank_b0,bench_load_end_ns,4722
 uoc_bank_b0,bench_load_start_ns,274
 uoc_bank_b0,bench_lookup_latency_cycles,6
-uoc_bank_b0,cell_area_um2,3816.8
+uoc_bank_b0,cell_area_um2,3817.19
 uoc_bank_b0,core_area_um2,19712.2
 uoc_bank_b0,die_area_um2,19712.2
 uoc_bank_b0,excepted_endpoints,0
 uoc_bank_b0,exceptions,2
-uoc_bank_b0,hold_slack_ns,0.008241
+uoc_bank_b0,hold_slack_ns,0.008238
 uoc_bank_b0,period_ns,1.111
-uoc_bank_b0,power_mw,33.1943
-uoc_bank_b0,setup_slack_ns,0.119236
+uoc_bank_b0,power_mw,33.1945
+uoc_bank_b0,setup_slack_ns,0.119189
 uoc_bank_b0,synth_cells,19762
 uoc_bank_b0,timed_endpoints,16856
-uoc_bank_b0,wire_length_um,304084
+uoc_bank_b0,wire_length_um,304103
 uoc_top,bench_idle_end_ns,6064
 uoc_top,bench_idle_start_ns,4730
 uoc_top,bench_lines_per_kcycle,1000
@@ -77,15 +77,15 @@ uoc_train_b0,bench_lines_per_kcycle,1000
 uoc_train_b0,bench_load_end_ns,4722
 uoc_train_b0,bench_load_start_ns,274
 uoc_train_b0,bench_lookup_latency_cycles,6
-uoc_train_b0,cell_area_um2,4649.17
+uoc_train_b0,cell_area_um2,4649.27
 uoc_train_b0,core_area_um2,8189.29
 uoc_train_b0,die_area_um2,8258.7
 uoc_train_b0,excepted_endpoints,0
 uoc_train_b0,exceptions,2
-uoc_train_b0,hold_slack_ns,0.005037
+uoc_train_b0,hold_slack_ns,0.005038
 uoc_train_b0,period_ns,1.111
-uoc_train_b0,power_mw,5.12686
+uoc_train_b0,power_mw,5.12687
 uoc_train_b0,setup_slack_ns,0.040341
 uoc_train_b0,synth_cells,27363
 uoc_train_b0,timed_endpoints,12070
-uoc_train_b0,wire_length_um,238799
+uoc_train_b0,wire_length_um,238801
