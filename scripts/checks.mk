@@ -45,7 +45,7 @@ define layout_check
 	@failed=0; \
 	for level in $(2); do \
 	  blocks=; [ $$level = uoc_top ] && blocks="$(CHECK_BLOCK_LEFS)"; \
-	  CHECK_DEF=build/$$level$(REV)/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	  CHECK_DEF=build/$${level}$(REV)/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
 	  CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS)" CHECK_BLOCK_LEFS="$$blocks" \
 	  $(CHECK_RUN) $(1) $(CHECK_DIR)/logs/$(1)_$$level.log $(PNR_RUN) scripts/check_$(1).tcl \
 	    || failed=$$((failed + 1)); \
@@ -67,7 +67,7 @@ check-cell-count:
 	for level in $(CHECK_LEVELS); do \
 	  blocks=; [ $$level = uoc_top ] && blocks="$(CHECK_BLOCK_LEFS)"; \
 	  log=$(CHECK_DIR)/logs/cell_count_$$level.log; \
-	  verdict=$$(CHECK_DEF=build/$$level$(REV)/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
+	  verdict=$$(CHECK_DEF=build/$${level}$(REV)/$(CHECK_STAGE).def CHECK_CELL_LEFS="$(CHECK_CELL_LEFS)" \
 	    CHECK_MACRO_LEFS="$(CHECK_MACRO_LEFS)" CHECK_BLOCK_LEFS="$$blocks" \
 	    $(CHECK_RUN) cell_count $$log $(PNR_RUN) scripts/count_cells.tcl) || failed=$$((failed + 1)); \
 	  grep "^$$level " $$log; \
@@ -156,7 +156,7 @@ flat_libs = $(subst _SS_,_$(1)_,$(STD_LIBS)) $(FLAT_MACRO_LIBS)
 check-flat-estimates:
 	@mkdir -p $(FLAT_DIR)
 	@for level in $(CHECK_LEVELS); do \
-	  CHECK_ODB=build/$$level$(REV)/$(CHECK_STAGE).odb CHECK_OUT=$(FLAT_DIR)/$$level \
+	  CHECK_ODB=build/$${level}$(REV)/$(CHECK_STAGE).odb CHECK_OUT=$(FLAT_DIR)/$$level \
 	    $(PNR_RUN) scripts/write_estimates.tcl > $(FLAT_DIR)/$$level.log 2>&1 \
 	    || { tail -5 $(FLAT_DIR)/$$level.log; echo "FAIL flat_timing: no estimates for $$level"; exit 1; }; \
 	done
