@@ -651,4 +651,38 @@ from every repair.
 
 B0 has timing views of its own, with their own latency figures and clock-tree arcs, and those
 views are in the hand-off. A parent of B0 takes its clock and timing figures from them, not from
-the tables of this manual.
+the tables of this manual. The mean register latencies written beside the B0 views (every
+eighth flop, 20 ps edge at the clock pin, layouts of 49f3f69) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SS, A0 / B0
+     - TT, A0 / B0
+     - FF, A0 / B0
+   * - ``uoc_bank``
+     - 267.3 / 267.3 ps
+     - 193.5 / 193.5 ps
+     - 151.3 / 151.3 ps
+   * - ``uoc_train``
+     - 193.4 / 193.4 ps
+     - 140.1 / 140.1 ps
+     - 109.4 / 109.4 ps
+   * - ``uoc_top``
+     - 517.3 / 518.0 ps
+     - 370.8 / 371.2 ps
+     - 286.6 / 286.9 ps
+
+The partitions' trees are unchanged, and the top's registers arrive up to 0.7 ps later in B0,
+where the B0 partitions' views load its tree.
+
+Hand-off
+--------
+
+``make handoff`` writes both steppings under ``build/handoff``, in ``a0/LEVEL`` and
+``b0/LEVEL`` for each level: the GDS, the LEF abstract, Liberty at SS, TT and FF, the Verilog
+netlist, the parasitics (SPEF) of each corner, the constraints of each mode (``func`` and
+``shift``; for B0 the patched ones) and the mean register latency of each corner.
+``b0/eco`` holds the B0 ECO's stage script, its settings by level, the constraint patches and
+each level's instances added, resized, moved and removed against A0.
