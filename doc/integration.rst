@@ -7,10 +7,10 @@ port ``clk``, the synchronous active-low reset ``rst_n``, the scan enable ``scan
 chains and the supply nets ``VDD`` and ``VSS``. The port protocols are given in the interface
 specification (Interface, all sections) and are not repeated here.
 
-Outlines, pins, clock latencies and scan chains are read from the routed layouts of commit
-c9dd7dc at every level, with their LEF and timing views. Power and IR-drop figures are from the
-last recorded sign-off runs, which are of earlier commits and are named where they are given.
-The figures of the closing sign-off run replace them. Coordinates are in um in the level's own
+Outlines, pins, clock latencies and scan chains are read from the routed A0 layouts of commit
+c9dd7dc at every level, with their LEF and timing views; release 1.0 (commit 12c19f4) rebuilt
+the same layouts byte for byte. Power and IR-drop figures are from the sign-off runs of release
+1.0. Coordinates are in um in the level's own
 frame, with the origin at the lower-left corner of its die.
 
 Outlines
@@ -540,37 +540,34 @@ the sustained workload at TT.
    :header-rows: 1
 
    * - level
-     - power
-     - IR drop, ``VDD``
-     - IR drop, ``VSS``
+     - power, A0 / B0
+     - IR drop, ``VDD``, A0 / B0
+     - IR drop, ``VSS``, A0 / B0
      - share of the limit
-     - run
    * - ``uoc_bank``
-     - 33.22 mW
-     - 0.36%
-     - 0.44%
+     - 33.19 / 33.20 mW
+     - 0.38% / 0.38%
+     - 0.41% / 0.41%
      - 1%
-     - sign-off run of 92f20a1 (record Bank sign-off)
    * - ``uoc_train``
-     - 5.13 mW
-     - 0.17%
-     - 0.73%
+     - 5.13 / 5.13 mW
+     - 0.17% / 0.17%
+     - 0.73% / 0.73%
      - 1%
-     - sign-off run of 92f20a1 (record Training sign-off)
    * - ``uoc_top``
-     - 153.9 mW for the whole cache
-     - 1.11%
-     - 1.10%
+     - 153.92 / 153.88 mW for the whole cache
+     - 1.11% / 1.11%
+     - 1.10% / 1.10%
      - 2%
-     - sign-off run of 82a26df on the layout of 1233e67 (record Top sign-off)
 
-The partitions' figures were repeated with the same values at ac3a7db, 0a35e5f and on the
-working tree of 9118ac5. The top's analysis loads each partition's supply pins with that
-partition's full power, four banks of 33.22 mW and training's 5.13 mW, which leaves 15.9 mW for
-the top's own cells. The worst drops of a partition and the top add to 1.47% on ``VDD`` (bank)
-and 1.83% on ``VSS`` (training). Idle, with the clock running and no transfers, the standard
-cells of the whole cache take 4.45 mW against 59.38 mW loaded (record Own checks, section Idle
-power, at 1233e67).
+The figures are from the sign-off runs of release 1.0 (record Release 1.0), the top's A0
+figures from the clean run of c9dd7dc on the same layout. The top's analysis
+loads each partition's supply pins with that partition's full power (A0: four banks of 33.22 mW
+and training's 5.13 mW; B0: 33.20 and 5.13 mW), which leaves about 16 mW for the top's own
+cells. The worst drops of a partition and the top add to 1.49% on ``VDD`` (bank) and 1.83% on
+``VSS`` (training). Idle, with the clock running and no transfers, the standard cells of the
+whole cache take 4.49 mW against 59.35 mW loaded in A0 and 4.50 against 59.42 mW in B0 (own
+check, release run).
 
 Scan
 ----

@@ -243,3 +243,37 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 39,571
      - 5,521
      - Closure of revision A0
+   * - ``uoc_bank`` B0
+     - 12c19f4
+     - release ``make signoff``: B0 ECO on the A0 database, sign-off (PASS)
+     - 119.2
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 29,379
+     - 3,817
+     - Release 1.0, B0 ECO
+   * - ``uoc_train`` B0
+     - 12c19f4
+     - release ``make signoff``: B0 ECO on the A0 database, sign-off (PASS)
+     - 40.3
+     - 0
+     - 5.0
+     - 0
+     - 0
+     - 35,784
+     - 4,649
+     - Release 1.0, B0 ECO
+   * - ``uoc_top`` B0
+     - 12c19f4
+     - release ``make signoff``: B0 ECO on the A0 database, sign-off (PASS, run again alone
+       after the out-of-memory killer stopped the first)
+     - 56.6
+     - 0
+     - 7.5
+     - not read (ECO reroutes only its nets)
+     - 0
+     - 40,788
+     - 5,622
+     - Release 1.0, B0 ECO
