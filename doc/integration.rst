@@ -561,7 +561,7 @@ the sustained workload at TT.
      - 2%
 
 The figures are from the sign-off runs of release 1.0 (record Release 1.0), the top's A0
-figures from the clean run of c9dd7dc on the same layout. The top's analysis
+figures from its release run. The top's analysis
 loads each partition's supply pins with that partition's full power (A0: four banks of 33.22 mW
 and training's 5.13 mW; B0: 33.20 and 5.13 mW), which leaves about 16 mW for the top's own
 cells. The worst drops of a partition and the top add to 1.49% on ``VDD`` (bank) and 1.83% on

@@ -53,9 +53,12 @@ configuration, one top run at a time, the partitions' runs beside the first::
    SIGNOFF PASS uoc_train: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS uoc_bank_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    SIGNOFF PASS uoc_train_b0: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS uoc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The top's release runs, A0 and then B0, were still running at the commit of this record; their
-verdicts are not part of it.
+The top's A0 release run read setup +59.7 ps at SS, hold +12.8 ps at FF, port skew 26.2 ps at
+SS, clock slew 29.3 ps at TT, IR drop 1.11% and 153.92 mW, the figures of the record, and its
+``record`` check passed. The top's B0 release run started after it and was still running at
+the commit of this record.
 
 Own checks, proofs and hand-off
 -------------------------------
