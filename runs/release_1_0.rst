@@ -57,8 +57,13 @@ configuration, one top run at a time, the partitions' runs beside the first::
 
 The top's A0 release run read setup +59.7 ps at SS, hold +12.8 ps at FF, port skew 26.2 ps at
 SS, clock slew 29.3 ps at TT, IR drop 1.11% and 153.92 mW, the figures of the record, and its
-``record`` check passed. The top's B0 release run started after it and was still running at
-the commit of this record.
+``record`` check passed. The top's B0 release run, started after it alone, passed every check,
+``levels`` and ``record`` included::
+
+   SIGNOFF PASS uoc_top_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+So every level of both revisions passed sign-off and its release run: release 1.0 is signed
+off at 12c19f4.
 
 Own checks, proofs and hand-off
 -------------------------------
