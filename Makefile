@@ -51,7 +51,7 @@ define stamp
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place cts route eco final views early eqcheck check_floorplan flow_faults test versions tool-names picture clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final views early equivalence check_floorplan flow_faults test versions tool-names picture clean FORCE
 all: place
 
 synth: $(LEVEL_DIR)/synth.v
@@ -161,10 +161,12 @@ $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 
 # every level of both revisions to GDS, then sign-off and the own checks
 # A0 is built first, the B0 ECO then runs on each level's A0 layout. Every step runs even after
-# a failure, so that one run shows all that fails. The partitions' sign-off runs, A0 then B0 for
-# each, go on beside the top's builds, each with its output in a log; the top's two runs need
-# the partitions' reports and run side by side after them. SIGNOFF_ARGS goes to every run
-# (--record, or --release).
+# a failure, so that one run shows all that fails. A top-level sign-off run peaks at about 22 GB,
+# so the top's runs go one after another, never side by side. The partitions' runs (A0 then B0
+# for each partition, the two partitions side by side, 5 to 8 GB each) go on beside the top's
+# builds; the top's runs read the partitions' reports and start once those are done. The top's
+# A0 run goes on beside the top's B0 build, and its B0 run follows the A0 run. Each run's output
+# goes to a log. SIGNOFF_ARGS goes to every run (--record, or --release).
 .PHONY: signoff handoff
 SIGNOFF_PARTITIONS := uoc_bank uoc_train
 SIGNOFF_REVISIONS := a0 b0
@@ -182,11 +184,16 @@ signoff:
 	  $(MAKE) LEVEL=$$level final || failed=$$((failed + 1)); \
 	  $(MAKE) LEVEL=$$level eco_b0 || failed=$$((failed + 1)); \
 	done; \
-	$(foreach level,$(SIGNOFF_PARTITIONS),{ $(call signoff_level,$(level),a0); $(call signoff_level,$(level),b0); } &) \
+	partition_runs=""; \
+	$(foreach level,$(SIGNOFF_PARTITIONS),{ $(call signoff_level,$(level),a0); $(call signoff_level,$(level),b0); } & partition_runs="$$partition_runs $$!"; ) \
 	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
+	wait $$partition_runs; \
+	echo "signoff: uoc_top A0 run started $$(date -u +%H:%M)"; \
+	{ $(call signoff_level,uoc_top,a0); } & top_run=$$!; \
 	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views eco_b0 || failed=$$((failed + 1)); \
-	wait; \
-	$(call signoff_level,uoc_top,a0) & $(call signoff_level,uoc_top,b0) & wait; \
+	wait $$top_run; \
+	echo "signoff: uoc_top B0 run started $$(date -u +%H:%M)"; \
+	$(call signoff_level,uoc_top,b0); \
 	for run in $(SIGNOFF_RUNS); do \
 	  cat build/signoff/$$run.log; \
 	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
@@ -195,13 +202,31 @@ signoff:
 	  $(MAKE) REVISION=$$revision checks || failed=$$((failed + 1)); \
 	done; \
 	for level in $(LEVELS); do \
-	  $(MAKE) -s LEVEL=$$level eqcheck_b0 || failed=$$((failed + 1)); \
+	  $(MAKE) -s LEVEL=$$level equivalence_b0 || failed=$$((failed + 1)); \
 	done; \
 	$(MAKE) handoff || failed=$$((failed + 1)); \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "$$run: $$(tail -1 build/signoff/$$run.log)"; \
 	done; \
 	echo "signoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
+
+# A release is judged in a clone of the commit that stands beside this working tree, so that
+# sign-off's lock check finds the locked files, with an empty build folder: one make signoff with
+# --record, then each configuration with --release. RELEASE_DIR names the clone, which must not
+# exist yet.
+.PHONY: release
+RELEASE_DIR ?= $(abspath ..)/$(notdir $(CURDIR))-release-$(shell git rev-parse --short HEAD)
+release:
+	@[ ! -e $(RELEASE_DIR) ] || { echo "release: $(RELEASE_DIR) exists"; exit 1; }
+	git clone -q $(CURDIR) $(RELEASE_DIR)
+	$(MAKE) -C $(RELEASE_DIR) signoff SIGNOFF_ARGS=--record
+	@failed=0; cd $(RELEASE_DIR); for run in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/$$run.toml --release --out build/signoff-release/$$run > build/signoff-release-$$run.log 2>&1 \
+	    || failed=$$((failed + 1)); \
+	  echo "$$run: $$(tail -1 build/signoff-release-$$run.log)"; \
+	done; \
+	echo "release: $$failed of $(words $(SIGNOFF_RUNS)) release runs failed"; \
 	[ $$failed -eq 0 ]
 
 # hand-off of both revisions: for each level GDS, LEF, Liberty a corner, netlist, parasitics a
@@ -235,9 +260,9 @@ handoff:
 	@ls -R $(HANDOFF_DIR)
 
 # equivalence of the placed netlist with the source, in the real path of the build folder
-eqcheck: $(LEVEL_DIR)/5_place.odb
+equivalence: $(LEVEL_DIR)/5_place.odb
 	NETLIST=$(LEVEL_DIR)/5_place_function.v $(PNR_RUN) -log $(LEVEL_DIR)/logs/netlist.log flow/common/netlist.tcl > /dev/null
-	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $$(realpath $(LEVEL_DIR))/eqcheck
+	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $$(realpath $(LEVEL_DIR))/equivalence
 
 # Constraints and taps on every level, on the placed DEF where the level has been placed, else
 # on its netlist.
@@ -253,7 +278,7 @@ early:
 # and the target fails if any step did.
 TEST_STEPS := \
   "signoff run signoff/uoc_top.toml --only lock,design,bench,coverage,mutants" \
-  "$(MAKE) LEVEL=uoc_bank place eqcheck" \
+  "$(MAKE) LEVEL=uoc_bank place equivalence" \
   "$(MAKE) LEVEL=uoc_top place" \
   "$(MAKE) early" \
   "$(MAKE) LEVEL=uoc_bank check_floorplan" \

@@ -86,17 +86,17 @@ check_eco_b0:
 
 # The B0 netlist against the A0 one, register by register, scan paths included; memories and
 # partitions are compared at their pins.
-.PHONY: eqcheck_b0 check-cases-eqcheck-b0
-eqcheck_b0: $(B0_DIR)/final.gds
-	@$(CHECK_RUN) eqcheck_b0 $(B0_DIR)/logs/eqcheck_a0.log $(EQ_NETLISTS_SCRIPT) $(LEVEL_DIR)/final.v \
-	  $(B0_DIR)/final.v $$(realpath $(B0_DIR))/eqcheck_a0 $(filter %_SS.lib,$(B0_PARTITION_LIBS))
+.PHONY: equivalence_b0 equivalence_b0_case check-cases-equivalence-b0
+equivalence_b0: $(B0_DIR)/final.gds
+	@$(CHECK_RUN) equivalence_b0 $(B0_DIR)/logs/equivalence_a0.log $(EQ_NETLISTS_SCRIPT) $(LEVEL_DIR)/final.v \
+	  $(B0_DIR)/final.v $$(realpath $(B0_DIR))/equivalence_a0 $(filter %_SS.lib,$(B0_PARTITION_LIBS))
 
 # The bank's B0 netlist with one AND gate made an OR must fail.
-check-cases-eqcheck-b0:
+check-cases-equivalence-b0:
 	@mkdir -p build/work_checks/cases
 	@sed -f tests/cases/checks/b0_and_to_or.sed build/uoc_bank_b0/final.v > build/work_checks/cases/b0_and_to_or.v
-	@$(MAKE) -s --no-print-directory LEVEL=uoc_bank eqcheck_b0_case
-eqcheck_b0_case:
-	@$(CHECK_RUN) --fail --naming "is not equal" eqcheck_b0 build/work_checks/cases/b0_and_to_or.log \
+	@$(MAKE) -s --no-print-directory LEVEL=uoc_bank equivalence_b0_case
+equivalence_b0_case:
+	@$(CHECK_RUN) --fail --naming "is not equal" equivalence_b0 build/work_checks/cases/b0_and_to_or.log \
 	  $(EQ_NETLISTS_SCRIPT) $(LEVEL_DIR)/final.v build/work_checks/cases/b0_and_to_or.v \
-	  $$(realpath build/work_checks)/cases/eqcheck_b0_and_to_or
+	  $$(realpath build/work_checks)/cases/equivalence_b0_and_to_or

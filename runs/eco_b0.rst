@@ -114,8 +114,8 @@ Sign-off and proofs
   7.6% of full load; SLVT 0%; hold buffers 1.04%, 0.38% and 1.44%; memory clock lead in the
   window.
 * Each B0 netlist is proved equal to its A0 netlist, register by register with the scan paths
-  (``make LEVEL=... eqcheck_b0``): all three levels pass; its failing case turns one AND of the
-  bank into an OR.
+  (the make target now named ``equivalence_b0``): all three levels pass; its failing case turns
+  one AND of the bank into an OR.
 * Cells without taps, fill and blocks (``make REVISION=b0 check-cell-count``): bank 29,379,
   training 35,784, top 40,788 (A0: 29,355, 35,763 and 39,571).
 

@@ -38,7 +38,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits check-cases-eqcheck-b0
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits check-cases-equivalence-b0
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
