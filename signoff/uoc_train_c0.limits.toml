@@ -1,0 +1,34 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[timing]
+max_slew_ns = 0.09
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.033]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+min = 8258
+max = 8259
+
+[[goal]]
+figure = "placed_cells"
+max = 32800
