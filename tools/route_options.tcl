@@ -9,3 +9,19 @@ proc route_options_frozen {nets} {
   }
   return [list -first_nets $nets]
 }
+
+# Routing layers planned for named nets: the tool's set_net_routing keeps each net on its range
+# through the repairs (nets behind new buffers take it over) and the routers, and its wire
+# estimates price the net by those layers.
+proc plan_net_layers {net_names layers} {
+  if {![llength $net_names]} {
+    return
+  }
+  set_net_routing -layers $layers $net_names
+}
+
+# Setup repair by sizing alone: the tool's repair_timing -skip_buffering still buffered paths
+# (2,029 buffers in the bank), while -sequence limits it to the moves named.
+proc setup_sizing_options {} {
+  return [list -sequence size,swap,vt_swap]
+}
