@@ -22,8 +22,9 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 # The top places the partitions by the views of their placed layouts, and is routed on the
 # views of their routed ones (PARTITION_VIEWS = final_views).
 PARTITION_VIEWS ?= views
-PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(PARTITION_VIEWS)/$(partition).lef)
-PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(PARTITION_VIEWS)/$(partition)_SS.lib)
+# A stepping's top names its partitions' build folders by a suffix (_c0 for C0).
+PARTITION_LEFS := $(foreach partition,$(PARTITIONS),build/$(partition)$(PARTITION_SUFFIX)/$(PARTITION_VIEWS)/$(partition).lef)
+PARTITION_LIBS := $(foreach partition,$(PARTITIONS),build/$(partition)$(PARTITION_SUFFIX)/$(PARTITION_VIEWS)/$(partition)_SS.lib)
 
 # DFFHQx4 has no scan twin, and the flops with a low-active clock, a set or clear, and the
 # latches have none that the scan swap uses, so synthesis and repair never pick them.
@@ -36,8 +37,11 @@ FLOORPLAN_TCL := flow/$(LEVEL)/floorplan.tcl
 FLOW_DIR := flow
 
 # A level's own script for a stage replaces the common one. The floorplan is the exception,
-# since the common floorplan script runs the level's one inside it.
-stage_script = $(firstword $(if $(filter floorplan,$(1)),,$(wildcard flow/$(LEVEL)/$(1).tcl)) flow/common/$(1).tcl)
+# since the common floorplan script runs the level's one inside it. A stepping's level looks in
+# its SCRIPT_DIRS after its own folder (C0: the C0 scripts, then the A0 level's own), and names
+# in STAMP_EXTRA the A0 files that its own ones read, so that a stage is redone when they change
+# (PLACE_STAMP_EXTRA: those that its placement alone reads).
+stage_script = $(firstword $(if $(filter floorplan,$(1)),,$(wildcard $(foreach dir,flow/$(LEVEL) $(SCRIPT_DIRS),$(dir)/$(1).tcl))) flow/common/$(1).tcl)
 
 export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS STD_LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES PARTITION_LEFS PARTITION_LIBS
@@ -65,7 +69,7 @@ eco: $(LEVEL_DIR)/8_eco.odb
 
 # synthesis
 $(LEVEL_DIR)/synth.md5: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/$(LEVEL)/settings.mk,$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
+	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/$(LEVEL)/settings.mk $(STAMP_EXTRA),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
 
 $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
@@ -73,7 +77,7 @@ $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.md5
 
 # layout stages
 $(LEVEL_DIR)/2_floorplan.md5: $(LEVEL_DIR)/synth.v $(PARTITION_LEFS) $(PARTITION_LIBS) FORCE
-	$(call stamp,$(LEVEL_DIR)/synth.v $(SDC) $(FLOORPLAN_TCL) flow/common/floorplan.tcl flow/common/read_libraries.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LEFS) $(PARTITION_LIBS),$(CELL_LEFS) $(MACRO_LEFS))
+	$(call stamp,$(LEVEL_DIR)/synth.v $(SDC) $(FLOORPLAN_TCL) flow/common/floorplan.tcl flow/common/read_libraries.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LEFS) $(PARTITION_LIBS) $(STAMP_EXTRA),$(CELL_LEFS) $(MACRO_LEFS))
 
 # Every level setting is named again, because the top's own values reach the sub-make through
 # the environment and the command line.
@@ -83,23 +87,23 @@ $(PARTITION_LEFS) $(PARTITION_LIBS): FORCE
 	  SDC=constraints/$(word 2,$(subst /, ,$@)).func.sdc $(if $(filter final_views,$(PARTITION_VIEWS)),final,views)
 
 $(LEVEL_DIR)/3_pdn.md5: $(LEVEL_DIR)/2_floorplan.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb $(call stage_script,pdn) flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/2_floorplan.odb $(call stage_script,pdn) flow/$(LEVEL)/settings.tcl $(STAMP_EXTRA))
 
 $(LEVEL_DIR)/4_scan.md5: $(LEVEL_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/3_pdn.odb flow/common/scan.tcl flow/$(LEVEL)/settings.tcl)
+	$(call stamp,$(LEVEL_DIR)/3_pdn.odb $(call stage_script,scan) flow/$(LEVEL)/settings.tcl $(STAMP_EXTRA))
 
 $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) flow/common/place.tcl flow/common/stitch.tcl $(wildcard flow/$(LEVEL)/place_hook.tcl) flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS))
+	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) $(call stage_script,place) flow/common/stitch.tcl $(wildcard flow/$(LEVEL)/place_hook.tcl) flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(STAMP_EXTRA) $(PLACE_STAMP_EXTRA))
 
 $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(PARTITION_LIBS:.lib=.latency),$(STD_LIBS_FF))
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(PARTITION_LIBS:.lib=.latency) $(STAMP_EXTRA),$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS))
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(STAMP_EXTRA))
 
 # The routing markers that the router leaves are cleared on the routed database.
 $(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS))
+	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS) $(STAMP_EXTRA))
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
@@ -126,7 +130,7 @@ endef
 views: $(LEVEL_DIR)/views/$(TOP).lef
 
 $(LEVEL_DIR)/views.md5: $(LEVEL_DIR)/5_place.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) flow/common/views.tcl)
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) flow/common/views.tcl $(STAMP_EXTRA))
 
 $(LEVEL_DIR)/views/$(TOP).lef: $(LEVEL_DIR)/views.md5
 	@mkdir -p $(LEVEL_DIR)/views
@@ -159,19 +163,20 @@ $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 	grep -v set_driving_cell $(SDC) > $(LEVEL_DIR)/views/view.sdc
 	$(foreach corner,$(FINAL_VIEW_CORNERS),$(call view_run,$(corner),$(LEVEL_DIR)/final.odb,$(LEVEL_DIR)/final_views,1))
 
-# every level of both revisions to GDS, then sign-off and the own checks
-# A0 is built first, the B0 ECO then runs on each level's A0 layout. Every step runs even after
-# a failure, so that one run shows all that fails. A top-level sign-off run peaks at about 22 GB,
-# so the top's runs go one after another, never side by side. The partitions' runs (A0 then B0
-# for each partition, the two partitions side by side, 5 to 8 GB each) go on beside the top's
-# builds; the top's runs read the partitions' reports and start once those are done. The top's
-# A0 run goes on beside the top's B0 build, and its B0 run follows the A0 run. Each run's output
-# goes to a log. SIGNOFF_ARGS goes to every run (--record, or --release).
+# every level of the three revisions to GDS, then sign-off and the own checks
+# A0 is built first, the B0 ECO then runs on each level's A0 layout, and C0 is built anew
+# (LEVEL_c0). Every step runs even after a failure, so that one run shows all that fails. A
+# top-level sign-off run peaks at about 22 GB, so the top's runs go one after another, never
+# side by side. The partitions' runs (A0, B0 and C0 for each partition, the two partitions side
+# by side, 5 to 8 GB each) go on beside the top's A0 build; the top's runs read the partitions'
+# reports and start once those are done. The top's A0 run goes on beside the top's B0 and C0
+# builds, and its B0 and C0 runs follow it. Each run's output goes to a log. SIGNOFF_ARGS goes
+# to every run (--record, or --release).
 .PHONY: signoff handoff
 SIGNOFF_PARTITIONS := uoc_bank uoc_train
-SIGNOFF_REVISIONS := a0 b0
-signoff_config = signoff/$(1)$(if $(filter b0,$(2)),_b0).toml
-signoff_name = $(1)$(if $(filter b0,$(2)),_b0)
+SIGNOFF_REVISIONS := a0 b0 c0
+signoff_name = $(1)$(if $(filter-out a0,$(2)),_$(2))
+signoff_config = signoff/$(call signoff_name,$(1),$(2)).toml
 define signoff_level
 	{ signoff run $(call signoff_config,$(1),$(2)) --out build/signoff/$(call signoff_name,$(1),$(2)) $(SIGNOFF_ARGS) \
 	    > build/signoff/$(call signoff_name,$(1),$(2)).log 2>&1; \
@@ -183,17 +188,21 @@ signoff:
 	for level in $(SIGNOFF_PARTITIONS); do \
 	  $(MAKE) LEVEL=$$level final || failed=$$((failed + 1)); \
 	  $(MAKE) LEVEL=$$level eco_b0 || failed=$$((failed + 1)); \
+	  $(MAKE) LEVEL=$${level}_c0 final || failed=$$((failed + 1)); \
 	done; \
 	partition_runs=""; \
-	$(foreach level,$(SIGNOFF_PARTITIONS),{ $(call signoff_level,$(level),a0); $(call signoff_level,$(level),b0); } & partition_runs="$$partition_runs $$!"; ) \
+	$(foreach level,$(SIGNOFF_PARTITIONS),{ $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_level,$(level),$(revision));) } & partition_runs="$$partition_runs $$!"; ) \
 	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
 	wait $$partition_runs; \
 	echo "signoff: uoc_top A0 run started $$(date -u +%H:%M)"; \
 	{ $(call signoff_level,uoc_top,a0); } & top_run=$$!; \
 	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views eco_b0 || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_top_c0 PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
 	wait $$top_run; \
 	echo "signoff: uoc_top B0 run started $$(date -u +%H:%M)"; \
 	$(call signoff_level,uoc_top,b0); \
+	echo "signoff: uoc_top C0 run started $$(date -u +%H:%M)"; \
+	$(call signoff_level,uoc_top,c0); \
 	for run in $(SIGNOFF_RUNS); do \
 	  cat build/signoff/$$run.log; \
 	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
@@ -210,6 +219,43 @@ signoff:
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
+
+# hand-off of the three revisions: for each level GDS, LEF, Liberty a corner, netlist,
+# parasitics a corner, constraints a mode and the clock latencies; for B0 also the ECO's
+# scripts, patches and its changes against A0.
+HANDOFF_DIR := build/handoff
+handoff:
+	$(MAKE) LEVEL=uoc_bank final eco_b0
+	$(MAKE) LEVEL=uoc_train final eco_b0
+	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final eco_b0
+	$(MAKE) LEVEL=uoc_bank_c0 final
+	$(MAKE) LEVEL=uoc_train_c0 final
+	$(MAKE) LEVEL=uoc_top_c0 PARTITION_VIEWS=final_views final
+	@rm -rf $(HANDOFF_DIR)
+	@for revision in a0 b0 c0; do \
+	  for level in $(LEVELS); do \
+	    case $$revision in \
+	      a0) src=build/$$level; sdc=constraints/$$level ;; \
+	      b0) src=build/$${level}_b0; sdc=$$src/$$level ;; \
+	      c0) src=build/$${level}_c0; sdc=constraints/$${level}_c0 ;; \
+	    esac; \
+	    out=$(HANDOFF_DIR)/$$revision/$$level; mkdir -p $$out; \
+	    cp $$src/final.gds $$out/$$level.gds; \
+	    cp $$src/final.v $$out/$$level.v; \
+	    for corner in $(FINAL_VIEW_CORNERS); do cp $$src/final_views/$${level}_$$corner.spef $$out/; done; \
+	    cp $$src/final_views/$$level.lef $$src/final_views/$${level}_*.lib $$out/; \
+	    cp $$src/final_views/$${level}_*.latency $$out/; \
+	    cp $$sdc.func.sdc $$out/$$level.func.sdc; cp $$sdc.shift.sdc $$out/$$level.shift.sdc; \
+	  done; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/b0/eco
+	@cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl tools/route_options.tcl $(HANDOFF_DIR)/b0/eco/
+	@for level in $(LEVELS); do \
+	  cp flow/$$level/eco_b0_settings.tcl $(HANDOFF_DIR)/b0/eco/$${level}_eco_b0_settings.tcl; \
+	  python3 scripts/check_eco_changes.py build/$$level/final.def build/$${level}_b0/final.def \
+	    > $(HANDOFF_DIR)/b0/eco/$${level}_changes.txt || exit 1; \
+	done
+	@ls -R $(HANDOFF_DIR)
 
 # A release is judged in a clone of the commit that stands beside this working tree, so that
 # sign-off's lock check finds the locked files, with an empty build folder: one make signoff with
@@ -229,61 +275,33 @@ release:
 	echo "release: $$failed of $(words $(SIGNOFF_RUNS)) release runs failed"; \
 	[ $$failed -eq 0 ]
 
-# hand-off of both revisions: for each level GDS, LEF, Liberty a corner, netlist, parasitics a
-# corner, constraints a mode and the clock latencies; for B0 also the ECO's scripts, patches and
-# its changes against A0.
-HANDOFF_DIR := build/handoff
-handoff:
-	$(MAKE) LEVEL=uoc_bank final eco_b0
-	$(MAKE) LEVEL=uoc_train final eco_b0
-	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final eco_b0
-	@rm -rf $(HANDOFF_DIR)
-	@for revision in a0 b0; do \
-	  for level in $(LEVELS); do \
-	    src=build/$$level; sdc=constraints; [ $$revision = b0 ] && src=build/$${level}_b0 && sdc=$$src; \
-	    out=$(HANDOFF_DIR)/$$revision/$$level; mkdir -p $$out; \
-	    cp $$src/final.gds $$out/$$level.gds; \
-	    cp $$src/final.v $$out/$$level.v; \
-	    for corner in $(FINAL_VIEW_CORNERS); do cp $$src/final_views/$${level}_$$corner.spef $$out/; done; \
-	    cp $$src/final_views/$$level.lef $$src/final_views/$${level}_*.lib $$out/; \
-	    cp $$src/final_views/$${level}_*.latency $$out/; \
-	    cp $$sdc/$$level.func.sdc $$sdc/$$level.shift.sdc $$out/; \
-	  done; \
-	done
-	@mkdir -p $(HANDOFF_DIR)/b0/eco
-	@cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl tools/route_options.tcl $(HANDOFF_DIR)/b0/eco/
-	@for level in $(LEVELS); do \
-	  cp flow/$$level/eco_b0_settings.tcl $(HANDOFF_DIR)/b0/eco/$${level}_eco_b0_settings.tcl; \
-	  python3 scripts/check_eco_changes.py build/$$level/final.def build/$${level}_b0/final.def \
-	    > $(HANDOFF_DIR)/b0/eco/$${level}_changes.txt || exit 1; \
-	done
-	@ls -R $(HANDOFF_DIR)
-
 # equivalence of the placed netlist with the source, in the real path of the build folder
 equivalence: $(LEVEL_DIR)/5_place.odb
 	NETLIST=$(LEVEL_DIR)/5_place_function.v $(PNR_RUN) -log $(LEVEL_DIR)/logs/netlist.log flow/common/netlist.tcl > /dev/null
 	$(EQ_RUN_SCRIPT) $(LEVEL_DIR)/5_place_function.v $$(realpath $(LEVEL_DIR))/equivalence
 
-# Constraints and taps on every level, on the placed DEF where the level has been placed, else
-# on its netlist.
+# Constraints and taps on every level of a revision (EARLY_LEVELS, C0's by default), on the
+# placed DEF where the level has been placed, else on its netlist.
+EARLY_LEVELS ?= uoc_bank_c0 uoc_train_c0 uoc_top_c0
 early:
-	@for level in $(LEVELS); do \
+	@for level in $(EARLY_LEVELS); do \
 	  design=build/$$level/5_place.def; \
 	  [ -f build/$$level/5_place.odb ] || design=build/$$level/synth.v; \
 	  echo "early: $$level on $$design"; \
 	  signoff run signoff/$$level.toml --early $$design || exit 1; \
 	done
 
-# What CI runs. Every step runs even after a failure, so that one run shows all that fails,
-# and the target fails if any step did.
+# What CI runs: C0's flow, since A0 and B0 are frozen and make signoff rebuilds and judges
+# them. Every step runs even after a failure, so that one run shows all that fails, and the
+# target fails if any step did.
 TEST_STEPS := \
-  "signoff run signoff/uoc_top.toml --only lock,design,bench,coverage,mutants" \
-  "$(MAKE) LEVEL=uoc_bank place equivalence" \
-  "$(MAKE) LEVEL=uoc_top place" \
+  "signoff run signoff/uoc_top_c0.toml --only lock,design,bench,coverage,mutants" \
+  "$(MAKE) LEVEL=uoc_bank_c0 place equivalence" \
+  "$(MAKE) LEVEL=uoc_top_c0 place" \
   "$(MAKE) early" \
-  "$(MAKE) LEVEL=uoc_bank check_floorplan" \
-  "$(MAKE) LEVEL=uoc_train check_floorplan" \
-  "$(MAKE) LEVEL=uoc_top check_floorplan" \
+  "$(MAKE) LEVEL=uoc_bank_c0 check_floorplan" \
+  "$(MAKE) LEVEL=uoc_train_c0 check_floorplan" \
+  "$(MAKE) LEVEL=uoc_top_c0 check_floorplan" \
   "sh tests/cases/floorplan/run_cases.sh" \
   "$(MAKE) flow_faults" \
   "$(MAKE) check-clock-gate check-reset"

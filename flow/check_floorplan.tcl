@@ -6,6 +6,8 @@ foreach name {LEVEL CHECK_DEF TECH_LEF CELL_LEFS MACRO_LEFS} {
 set level $::env(LEVEL)
 set def_file $::env(CHECK_DEF)
 set settings_file [file join [file dirname [info script]] $level settings.tcl]
+# A stepping's level (LEVEL_c0) has its own settings and the A0 level's targets.
+regsub {_c0$} $level {} level
 if {[info exists ::env(CHECK_SETTINGS)]} {
   set settings_file $::env(CHECK_SETTINGS)
 }

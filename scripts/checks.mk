@@ -2,18 +2,21 @@
 # FAIL line a level and fails the target on any FAIL. CHECK_STAGE names the layout that is read.
 CHECK_STAGE ?= final
 # REVISION=b0 reads each level's B0 layout, build/LEVEL_b0, with its patched constraints, and
-# the B0 partitions' views at the top.
+# the B0 partitions' views at the top; REVISION=c0 reads the C0 layouts, build/LEVEL_c0, with
+# the C0 constraints, constraints/LEVEL_c0.MODE.sdc, and the C0 partitions' views.
 REVISION ?= a0
 ifeq ($(REVISION),b0)
 REV := _b0
+else ifeq ($(REVISION),c0)
+REV := _c0
 else ifeq ($(REVISION),a0)
 REV :=
 else
-$(error REVISION is a0 or b0, not $(REVISION))
+$(error REVISION is a0, b0 or c0, not $(REVISION))
 endif
 CHECK_DIR := build/work_checks$(REV)
 # constraints of $(1) level in $(2) mode for the revision
-check_sdc = $(if $(REV),build/$(1)$(REV)/$(1).$(2).sdc,constraints/$(1).$(2).sdc)
+check_sdc = $(if $(filter _b0,$(REV)),build/$(1)$(REV)/$(1).$(2).sdc,constraints/$(1)$(REV).$(2).sdc)
 CHECK_LEVELS := uoc_bank uoc_train uoc_top
 CHECK_RUN := scripts/run_check.sh
 CHECK_MAKE = $(MAKE) -s --no-print-directory -f $(firstword $(MAKEFILE_LIST))

@@ -1,0 +1,13 @@
+# Settings of the ECO stage alone, kept apart so that a change here redoes only that stage.
+# C0 holds the 90 ps data limit and the 10 ps hold uncertainty from its constraints, and the
+# routed level is repaired on its extracted wires as the top is.
+
+# Share of each slew limit kept in hand by the electrical repair on the extracted wires, and
+# the most rounds of repair and routing.
+set eco_slew_margin 5
+set eco_rounds 5
+# Hold slack at the fast corner that the ECO stage keeps on extracted wires, over the 10 ps of
+# uncertainty, in ps.
+set eco_hold_target 2
+# Most that a clock driver's new size may move the mean clock of the registers below it, in ps.
+set eco_clock_shift 6

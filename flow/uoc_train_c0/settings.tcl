@@ -1,0 +1,41 @@
+source $env(FLOW_DIR)/uoc_train/settings.tcl
+
+# C0 placement
+# The timing-driven placement keeps none of the buffers that its repair passes put on a
+# placement not yet spread; the repairs after it buffer the spread placement.
+set placement_keeps_buffers 0
+# Ports buffered by the placement stage (inputs, outputs, both or neither): none, since the
+# top drives the inputs and buffers its own wires, and the repairs buffer what needs it.
+set port_buffers {}
+# The scan flops' larger drives, which the repairs may choose (synthesis never does).
+set layout_sizes {SDFHx*}
+# Drivers are sized until their loads see at most this slew, in ps, in up to this many passes.
+set size_slew_aim 85
+set size_passes 8
+# No layer plan: with the nets over 60 um held to M5-M6, 220 mm of the bank's 314 mm of wire
+# went there and detailed routing left 93,896 violations, most of them shorts on M5 and M6.
+set long_net_length 60
+set long_net_layers {}
+# The setup repair before the tree sizes cells alone.
+set setup_repair_buffers 0
+# The first electrical repair aims at 105 ps, the one after legalization at the constraints'
+# 90 ps. Aimed at 90 ps at once, the repair put 4,076 buffers into the bank, against 2,538 so
+# (it keeps a margin of its own under the limit that it is given).
+set place_slew_limit 105
+
+# hold
+# The hold uncertainty of 10 ps is in the constraints; the repair keeps this much more, about
+# what the A0 flow kept in all (10 ps over its 5 ps), since flat timing read a block's hold 4 to 6 ps
+# worse than the block alone. The kit's delay cells serve the hold repair alone.
+set hold_margin 6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# scan enable tree, planned at placement: leaf buffers drive at most 24 scan pins within 40 um
+# (half perimeter), each upper buffer at most 12 buffers within 80 um.
+set scan_tree 1
+set scan_tree_leaf_loads 24
+set scan_tree_leaf_span 40
+set scan_tree_leaf_cell BUFx4f_ASAP7_75t_R
+set scan_tree_fanout 12
+set scan_tree_span 80
+set scan_tree_cell BUFx8_ASAP7_75t_R
