@@ -25,3 +25,18 @@ proc plan_net_layers {net_names layers} {
 proc setup_sizing_options {} {
   return [list -sequence size,swap,vt_swap]
 }
+
+# Hold repair of ends that miss the margin alone: the tool's repair_timing -hold otherwise also
+# pads ends that meet it narrowly (562 buffers in the bank's routing stage for 3 late ends), and
+# -hold_missed_only keeps nothing in hand at ends that meet the margin.
+proc hold_repair_options {} {
+  return [list -hold_missed_only]
+}
+
+# Drops the routing layers planned for named nets, so that the routers choose their layers.
+proc clear_net_layers {net_names} {
+  if {![llength $net_names]} {
+    return
+  }
+  set_net_routing -reset $net_names
+}
