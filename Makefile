@@ -68,12 +68,14 @@ route: $(LEVEL_DIR)/7_route.odb
 eco: $(LEVEL_DIR)/8_eco.odb
 
 # synthesis
+# A stepping may synthesize from other constraints than its layout's (SYNTH_SDC).
+SYNTH_SDC ?= $(SDC)
 $(LEVEL_DIR)/synth.md5: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC) tools/synth.tcl flow/$(LEVEL)/settings.mk $(STAMP_EXTRA),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl flow/$(LEVEL)/settings.mk $(STAMP_EXTRA),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE) $(BLACKBOXES))
 
 $(LEVEL_DIR)/synth.v: $(LEVEL_DIR)/synth.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
-	$(SYNTH_RUN) > $(LEVEL_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/1_synth.log; exit 1; }
+	SDC=$(SYNTH_SDC) $(SYNTH_RUN) > $(LEVEL_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/1_synth.log; exit 1; }
 
 # layout stages
 $(LEVEL_DIR)/2_floorplan.md5: $(LEVEL_DIR)/synth.v $(PARTITION_LEFS) $(PARTITION_LIBS) FORCE

@@ -6,7 +6,9 @@ foreach name {LEVEL CHECK_DEF TECH_LEF CELL_LEFS MACRO_LEFS} {
 set level $::env(LEVEL)
 set def_file $::env(CHECK_DEF)
 set settings_file [file join [file dirname [info script]] $level settings.tcl]
-# A stepping's level (LEVEL_c0) has its own settings and the A0 level's targets.
+# A stepping's level (LEVEL_c0) has its own settings and the A0 level's targets, but for the
+# pin rules that it names itself.
+set stepping $level
 regsub {_c0$} $level {} level
 if {[info exists ::env(CHECK_SETTINGS)]} {
   set settings_file $::env(CHECK_SETTINGS)
@@ -199,8 +201,10 @@ proc pin_edge {bterm die_box dbu} {
 }
 
 # Each rule is a port pattern, a direction or "any", the edge and, for the bank, the half.
+# C0's bank spreads inputs and outputs alike over its east edge (plan, Stepping C0).
 set pin_rules {
   uoc_bank {{* INPUT east low} {* OUTPUT east high}}
+  uoc_bank_c0 {{* any east any}}
   uoc_train {{* any north any}}
   uoc_top {
     {lookup_* any north any} {clk any north any} {rst_n any north any}
@@ -217,7 +221,7 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set rule ""
-  foreach candidate [dict get $pin_rules $level] {
+  foreach candidate [dict get $pin_rules [expr {[dict exists $pin_rules $stepping] ? $stepping : $level}]] {
     lassign $candidate pattern direction
     if {[string match $pattern $name] && ($direction eq "any" || $direction eq [$bterm getIoType])} {
       set rule $candidate

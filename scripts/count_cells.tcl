@@ -9,6 +9,7 @@ set classes {
   clock_gates "clock gates"
   clock_buffers "clock buffers and inverters"
   repair_buffers "repair buffers and inverters"
+  scan_tree "scan enable tree buffers"
   hold_cells "hold and delay cells"
   tie_cells "tie cells"
   taps "taps"
@@ -32,7 +33,8 @@ set partition_libraries [library_names CHECK_BLOCK_LEFS]
 
 # Buffers and inverters are told apart by the name that the step which placed them gives.
 # Synthesis names its own cells _N_, and the repair's remapping of gates names them remapN.
-# The B0 ECO names its repeaters eco_repeaterN.
+# The B0 ECO names its repeaters eco_repeaterN, and C0's placement the buffers of its planned
+# scan enable tree scan_tree_lLEVEL_N.
 set tree_names {^(clkbuf_|clock_tap_|clock_trunk_|clock_root|clock_balance|gate_balance|partition_clock|partition_delay|memory_clock|memory_delay)}
 set repair_names {^(rebuffer|load_slew|wire|max_length|input|output|eco_repeater)[0-9]+$}
 set logic_names {^(_[0-9]+_|remap[0-9]+)$}
@@ -80,6 +82,9 @@ proc classify {inst} {
   }
   if {[regexp $tree_names $name] || [drives_clock $inst]} {
     return clock_buffers
+  }
+  if {[regexp {^scan_tree_l[0-9]+_[0-9]+$} $name]} {
+    return scan_tree
   }
   if {[regexp {^hold[0-9]+$} $name]} {
     return hold_cells

@@ -268,6 +268,13 @@ foreach buffer $memory_buffers {
 read_sdc $env(SDC)
 estimate_parasitics -placement
 
+# scan chains by leaf of the tree, where the level asks for it
+if {[info exists scan_leaf_band] && $scan_leaf_band > 0} {
+  source $env(FLOW_DIR)/c0/stitch_leaves.tcl
+  stitch_leaves $block $scan_chains $scan_leaf_band
+  estimate_parasitics -placement
+}
+
 # setup and hold at both corners
 # The setup repair runs only where an endpoint is late, since it also buffers paths that meet.
 # The kit's delay cells are freed for the hold repair alone: with buffers the bank's C0 tree
@@ -279,7 +286,8 @@ if {[worst_slack -max] < 0} {
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }
-repair_timing -hold -hold_margin $hold_margin
+source $env(PNR_OPTIONS)
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells $hold_cells]
 }

@@ -3,6 +3,7 @@
 source $env(FLOW_DIR)/common/corners.tcl
 read_db $env(LEVEL_DIR)/7_route.odb
 source $env(FLOW_DIR)/$env(LEVEL)/settings.tcl
+source $env(PNR_OPTIONS)
 if {[file exists $env(FLOW_DIR)/$env(LEVEL)/eco_settings.tcl]} {
   source $env(FLOW_DIR)/$env(LEVEL)/eco_settings.tcl
 }
@@ -32,30 +33,50 @@ close $channel
 puts "eco: [llength $nets] nets at the route's last markers"
 
 # Routes the given nets again: their wires are destroyed and routed anew, which cleared a marker
-# that the router had left at a bank pin. Any marker that the new route leaves fails the stage.
+# that the router had left at a bank pin. The signal nets at any marker that the new route
+# leaves are routed again from scratch, up to eco_route_tries times in all, as the B0 ECO does:
+# in the bank's C0 ECO one round's 89 nets left 29 markers. A marker left after the last try
+# fails the stage.
 proc route_again {nets round} {
-  global block report_dir bottom_layer top_layer
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name"
+  global block report_dir bottom_layer top_layer eco_route_tries
+  for {set try 1} {$try <= $eco_route_tries} {incr try} {
+    if {$try > 1} {
+      global_route -start_incremental
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net $name"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set report $report_dir/8_eco_drc_$round.rpt
+    detailed_route -output_drc $report -bottom_routing_layer $bottom_layer \
+      -top_routing_layer $top_layer -verbose 1
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set left [regexp -all -line {^violation type} $text]
+    puts "eco: round $round, try $try, [llength $nets] nets routed again, $left routing markers left"
+    if {$left == 0} {
+      return
+    }
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      if {$name ni {VDD VSS} && $name ni $nets && [$block findNet $name] ne "NULL"
+          && [[$block findNet $name] getSigType] ne "CLOCK"} {
+        lappend nets $name
+      }
+    }
+    if {![llength $nets]} {
+      break
     }
   }
-  global_route -end_incremental
-  set report $report_dir/8_eco_drc_$round.rpt
-  detailed_route -output_drc $report -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
-  set channel [open $report]
-  set left [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  puts "eco: round $round, $left routing markers left"
-  if {$left > 0} {
-    error "eco: $left routing markers left in round $round"
-  }
+  error "eco: $left routing markers left in round $round"
 }
 
 # electrical repair on extracted wires
@@ -219,7 +240,7 @@ proc hold_repair {} {
   if {[info exists ::hold_cells]} {
     unset_dont_use [get_lib_cells $::hold_cells]
   }
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
   if {[info exists ::hold_cells]} {
     set_dont_use [get_lib_cells $::hold_cells]
   }

@@ -52,6 +52,19 @@ if {[file exists $env(FLOW_DIR)/$env(LEVEL)/place_hook.tcl]} {
   source $env(FLOW_DIR)/$env(LEVEL)/place_hook.tcl
 }
 
+# Partial placement blockages (placement_blockages: {x1 y1 x2 y2 max_density_percent} in um),
+# which leave room for wires where the routes crowd.
+if {[info exists placement_blockages]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach box $placement_blockages {
+    lassign $box x1 y1 x2 y2 density
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $density
+  }
+  puts "place: [llength $placement_blockages] partial placement blockages"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1 \
   -keep_resize_below_overflow [expr {$placement_keeps_buffers ? 1.0 : 0.0}]
@@ -136,6 +149,14 @@ if {[llength $barred_buffers]} {
 }
 if {[info exists place_slew_limit]} {
   read_sdc $env(SDC)
+}
+# The repair puts its buffers on the wires' routes, over partitions too, and the legalizer then
+# moved some of them up to 98 um at the top, where the next repair found 2,492 long wires and
+# put in 24,054 buffers. A level may spread the new buffers first by an incremental global
+# placement (spread_repairs).
+if {[info exists spread_repairs] && $spread_repairs} {
+  global_placement -incremental -density $place_density -random_seed 1
+  estimate_parasitics -placement
 }
 
 # setup repair
@@ -223,6 +244,18 @@ check_placement -verbose
 global_connect
 check_supplies [ord::get_db_block]
 check_macros [ord::get_db_block]
+
+# A level may keep the layer plan for the placement's repairs alone (long_net_layers_route 0),
+# so that the routers choose the long nets' layers.
+if {[info exists long_net_layers_route] && !$long_net_layers_route} {
+  set planned {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend planned [$net getName]
+    }
+  }
+  clear_net_layers $planned
+}
 
 write_db $env(LEVEL_DIR)/5_place.odb
 write_def $env(LEVEL_DIR)/5_place.def

@@ -36,6 +36,9 @@ proc c0_cell_families {barred free} {
   return $families
 }
 
+# The next cell for a driver: the next larger size of the same threshold. A first trial took the
+# low-threshold twin of a regular-threshold driver first; it saved no buffer in the bank, and
+# training's power at the typical corner rose from 5.13 to 6.45 mW.
 proc c0_next_size {families name} {
   if {![regexp {^(.+?)x(\d+)(f?)_ASAP7_75t_([RL])$} $name -> base size fast vt]} {
     return ""

@@ -11,3 +11,5 @@ set eco_rounds 5
 set eco_hold_target 2
 # Most that a clock driver's new size may move the mean clock of the registers below it, in ps.
 set eco_clock_shift 6
+# Tries of routing a round's nets again, the nets at the markers of each try routed anew.
+set eco_route_tries 3

@@ -4,9 +4,9 @@ source $env(FLOW_DIR)/uoc_bank/settings.tcl
 # The timing-driven placement keeps none of the buffers that its repair passes put on a
 # placement not yet spread; the repairs after it buffer the spread placement.
 set placement_keeps_buffers 0
-# Ports buffered by the placement stage (inputs, outputs, both or neither): none, since the
-# top drives the inputs and buffers its own wires, and the repairs buffer what needs it.
-set port_buffers {}
+# Ports buffered by the placement stage (inputs, outputs, both or neither): both, since sign-off
+# holds every port to a buffer (without them training's run failed on 126 ports).
+set port_buffers {inputs outputs}
 # The scan flops' larger drives, which the repairs may choose (synthesis never does).
 set layout_sizes {SDFHx*}
 # Drivers are sized until their loads see at most this slew, in ps, in up to this many passes.
@@ -18,10 +18,10 @@ set long_net_length 60
 set long_net_layers {}
 # The setup repair before the tree sizes cells alone.
 set setup_repair_buffers 0
-# The first electrical repair aims at 105 ps, the one after legalization at the constraints'
-# 90 ps. Aimed at 90 ps at once, the repair put 4,076 buffers into the bank, against 2,538 so
+# The first electrical repair aims at 115 ps, the one after legalization at the constraints'
+# 90 ps. Aimed at 90 ps at once, the repair put 4,076 buffers into the bank, against 2,041 so
 # (it keeps a margin of its own under the limit that it is given).
-set place_slew_limit 105
+set place_slew_limit 115
 
 # hold
 # The hold uncertainty of 10 ps is in the constraints; the repair keeps this much more, about
@@ -39,3 +39,10 @@ set scan_tree_leaf_cell BUFx4f_ASAP7_75t_R
 set scan_tree_fanout 12
 set scan_tree_span 80
 set scan_tree_cell BUFx8_ASAP7_75t_R
+
+# scan chains stitched again by leaf of the clock tree, leaves in bands of this height (um)
+set scan_leaf_band 10
+
+# The memories' clock chains get a buffer every 60 um (A0: 100 um): at 100 um sign-off read
+# 95.5 ps of slew at a chain buffer's input at the slow corner, over the 90 ps limit.
+set memory_clock_step 60

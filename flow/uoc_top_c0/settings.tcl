@@ -4,9 +4,9 @@ source $env(FLOW_DIR)/uoc_top/settings.tcl
 # The timing-driven placement keeps none of the buffers that its repair passes put on a
 # placement not yet spread; the repairs after it buffer the spread placement.
 set placement_keeps_buffers 0
-# Ports buffered by the placement stage (inputs, outputs, both or neither): none. A0 put a buffer
-# on each of its 1,162 ports; the repairs now buffer the ports whose wires need it.
-set port_buffers {}
+# Ports buffered by the placement stage (inputs, outputs, both or neither): both, since sign-off
+# holds every port to a buffer.
+set port_buffers {inputs outputs}
 # The scan flops' larger drives, which the repairs may choose (synthesis never does).
 set layout_sizes {SDFHx*}
 # Drivers are sized until their loads see at most this slew, in ps, in up to this many passes.
@@ -14,9 +14,10 @@ set size_slew_aim 85
 set size_passes 8
 # Nets longer than this, in um of their pins' half perimeter, are routed on these layers: the
 # fill bus, the spine's bank inputs and outputs and the pair registers' wires to the east
-# column run 150 to 350 um.
+# column run 150 to 350 um. On M6-M7 alone global routing overflowed along the spine, where M7
+# is the only vertical layer over the banks; M5-M7 left fewer edges over (1,144).
 set long_net_length 60
-set long_net_layers M6-M7
+set long_net_layers M5-M7
 # The setup repair before the tree sizes cells alone.
 set setup_repair_buffers 0
 # The first electrical repair aims at 115 ps, the one after legalization at the constraints'
