@@ -674,11 +674,25 @@ eighth flop, 20 ps edge at the clock pin, layouts of 49f3f69) are:
 The partitions' trees are unchanged, and the top's registers arrive up to 0.7 ps later in B0,
 where the B0 partitions' views load its tree.
 
+Stepping C0
+-----------
+
+C0 is not released: its partitions are built and judged, and its top does not route yet (record
+C0 recovery). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
+their order; the bank's pins stay on its east edge, on M4 and M6, but inputs and outputs
+alternate along the whole edge (plan, Stepping C0), so the bank pin table above holds for A0
+and B0 only, and a C0 parent reads the pins from the C0 bank's LEF. C0 times every level against
+10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register latencies
+written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock pin) are
+226.6, 164.3 and 128.5 ps at SS, TT and FF for the bank, and 197.5, 142.9 and 111.5 ps for
+training. Sign-off power at TT on the workload is 33.40 mW for a C0 bank and 5.31 mW for C0
+training; IR drop and the top's figures wait for a routed C0 top.
+
 Hand-off
 --------
 
-``make handoff`` writes both steppings under ``build/handoff``, in ``a0/LEVEL`` and
-``b0/LEVEL`` for each level: the GDS, the LEF abstract, Liberty at SS, TT and FF, the Verilog
+``make handoff`` writes the steppings under ``build/handoff``, in ``a0/LEVEL``, ``b0/LEVEL`` and
+``c0/LEVEL`` for each level (C0 once its top is built): the GDS, the LEF abstract, Liberty at SS, TT and FF, the Verilog
 netlist, the parasitics (SPEF) of each corner, the constraints of each mode (``func`` and
 ``shift``; for B0 the patched ones) and the mean register latency of each corner.
 ``b0/eco`` holds the B0 ECO's stage script, its settings by level, the constraint patches and

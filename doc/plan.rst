@@ -484,3 +484,20 @@ logic cut.
 The counts are from the runs recorded in Placement at 900 MHz, section Sizes. About a third of the
 top's cells are inverters, because every flip-flop that scan replacement can use has an inverted
 output and synthesis keeps register polarity for the equivalence proof.
+
+Stepping C0
+-----------
+
+C0 implements the same RTL again for the same chip floorplan, with hold uncertainty of 10 ps on
+both clocks and 90 ps on data nets in its own constraints from the start, and with goals on the
+placed cells of each level (bank 23,700, training 32,800, top 27,300: the synthesized counts with
+a fifth more for what layout adds in a partition and as much again at the top). The levels'
+outlines, the macros, the partition placement, the channels, the top's pins and their order, and
+every target stay as above.
+
+The bank's pins stay on its east edge, on M4 and M6 alternately, but inputs and outputs alternate
+along the whole edge in proportion to their numbers, each group in its A0 order. With the inputs
+on the half that faces the hub, as in A0, the four banks' 2,300 inputs stand within 70 um of the
+hub, and once C0 took out the buffers that A0's placement keeps, the top's global route
+overflowed at the hub and along the spine beside it. The other levels' pins are unchanged. The
+trials and their figures are in the run record C0 recovery.

@@ -35,6 +35,24 @@ uoc_bank_b0,setup_slack_ns,0.119189
 uoc_bank_b0,synth_cells,19762
 uoc_bank_b0,timed_endpoints,16856
 uoc_bank_b0,wire_length_um,304103
+uoc_bank_c0,bench_idle_end_ns,6064
+uoc_bank_c0,bench_idle_start_ns,4730
+uoc_bank_c0,bench_lines_per_kcycle,1000
+uoc_bank_c0,bench_load_end_ns,4722
+uoc_bank_c0,bench_load_start_ns,274
+uoc_bank_c0,bench_lookup_latency_cycles,6
+uoc_bank_c0,cell_area_um2,3713.85
+uoc_bank_c0,core_area_um2,19712.2
+uoc_bank_c0,die_area_um2,19712.2
+uoc_bank_c0,excepted_endpoints,0
+uoc_bank_c0,exceptions,2
+uoc_bank_c0,hold_slack_ns,0.004574
+uoc_bank_c0,period_ns,1.111
+uoc_bank_c0,power_mw,33.3976
+uoc_bank_c0,setup_slack_ns,0.097472
+uoc_bank_c0,synth_cells,20072
+uoc_bank_c0,timed_endpoints,16856
+uoc_bank_c0,wire_length_um,278887
 uoc_top,bench_idle_end_ns,6064
 uoc_top,bench_idle_start_ns,4730
 uoc_top,bench_lines_per_kcycle,1000
@@ -107,3 +125,21 @@ uoc_train_b0,setup_slack_ns,0.040341
 uoc_train_b0,synth_cells,27363
 uoc_train_b0,timed_endpoints,12070
 uoc_train_b0,wire_length_um,238801
+uoc_train_c0,bench_idle_end_ns,6064
+uoc_train_c0,bench_idle_start_ns,4730
+uoc_train_c0,bench_lines_per_kcycle,1000
+uoc_train_c0,bench_load_end_ns,4722
+uoc_train_c0,bench_load_start_ns,274
+uoc_train_c0,bench_lookup_latency_cycles,6
+uoc_train_c0,cell_area_um2,4836.39
+uoc_train_c0,core_area_um2,8189.29
+uoc_train_c0,die_area_um2,8258.7
+uoc_train_c0,excepted_endpoints,0
+uoc_train_c0,exceptions,2
+uoc_train_c0,hold_slack_ns,0.005189
+uoc_train_c0,period_ns,1.111
+uoc_train_c0,power_mw,5.30982
+uoc_train_c0,setup_slack_ns,0.040665
+uoc_train_c0,synth_cells,27363
+uoc_train_c0,timed_endpoints,12070
+uoc_train_c0,wire_length_um,237320

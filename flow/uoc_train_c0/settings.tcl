@@ -7,9 +7,12 @@ set placement_keeps_buffers 0
 # Ports buffered by the placement stage (inputs, outputs, both or neither): both, since sign-off
 # holds every port to a buffer (without them training's run failed on 126 ports).
 set port_buffers {inputs outputs}
-# The scan flops' larger drives, which the repairs may choose (synthesis never does). Without
-# them training's layout came to 34,019 cells, over its goal.
-set layout_sizes {SDFHx*}
+# The scan flops' larger drives up to x3, which the repairs may choose (synthesis never does).
+# With x4 as well (2,488 of 2,917 flops took it, 0.45 um2 against 0.36) the layout held 31,607
+# cells but came to 58.9% utilization at placement, over the plan's 56 +- 2% (58.8% in four
+# passes of sizing); without larger flops, 34,019 cells. Up to x3: 33,312 cells, over the goal
+# of 32,800 (signoff/pending).
+set layout_sizes {SDFHx1_* SDFHx2_* SDFHx3_*}
 # Drivers are sized until their loads see at most this slew, in ps, in up to this many passes.
 set size_slew_aim 85
 set size_passes 8

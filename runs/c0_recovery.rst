@@ -1,0 +1,270 @@
+C0 recovery
+===========
+
+Stepping C0 implements the frozen RTL (43dd3c4) again for the A0 floorplan, with the correlated
+limits in its own constraints from synthesis on (``constraints/LEVEL_c0.MODE.sdc``: hold
+uncertainty 10 ps on both clocks, 90 ps on data nets) and the locked placed-cell goals (bank
+23,700, training 32,800, top 27,300). Its levels are ``uoc_bank_c0``, ``uoc_train_c0`` and
+``uoc_top_c0`` (``make LEVEL=uoc_bank_c0 final``, build folders ``build/LEVEL_c0``), with their
+settings in ``flow/LEVEL_c0`` and the stage scripts that differ from A0's in ``flow/c0``; the A0
+and B0 scripts are not edited, and A0 and B0 rebuild byte for byte (below).
+
+Counts are from ``make REVISION=c0 check-cell-count`` on the final layouts and sign-off's
+``placed_cells`` figure (the same count: standard cells with signal pins, without taps and fill).
+A0's are from the record Closure of revision A0 and the release 1.0 build. Trials name the build
+of the working tree in which they were made; they are placement or global-route trials unless
+they say otherwise.
+
+Cells by class
+--------------
+
+A0 figures are those of release 1.0 (record Closure of revision A0 for the classes, sign-off's
+figures in ``runs/signoff.csv``). C0's partitions are the layouts of the working tree at 00ec8a7
+with the settings committed after it (training's flops up to x3), judged by sign-off with
+``--record``; C0's top has no routed layout, and its column gives the best trial (below).
+Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank A0
+     - bank C0
+     - training A0
+     - training C0
+     - top A0
+     - top C0 (trial)
+   * - synthesized cells
+     - 19,762
+     - 20,072
+     - 27,363
+     - 27,363
+     - 13,626
+     - 13,626
+   * - placed cells (goal)
+     - 29,355
+     - 24,292 (23,700)
+     - 35,763
+     - 33,312 (32,800)
+     - 39,571
+     - 26,352 placed, 29,839 after the tree (27,300)
+   * - repair buffers
+     - 9,194
+     - 3,184
+     - 8,403
+     - 5,612
+     - 23,811
+     - not routed
+   * - scan enable tree buffers
+     - (in repair)
+     - 307
+     - (in repair)
+     - 149
+     - (2,076 in repair)
+     - 637
+   * - hold and delay cells
+     - 484
+     - 591
+     - 203
+     - 139
+     - 1,525
+     - not routed
+   * - clock buffers
+     - 133
+     - 132
+     - 143
+     - 135
+     - 596
+     - not routed
+   * - cell area (um2)
+     - 3,814.8
+     - 3,713.9
+     - 4,647.7
+     - 4,836.4
+     - 5,520.8
+     - not routed
+   * - wire length (um)
+     - 304,072
+     - 278,887
+     - 238,783
+     - 237,320
+     - 829,049
+     - not routed
+   * - sign-off power, TT, workload (mW)
+     - 33.19
+     - 33.40
+     - 5.13
+     - 5.31
+     - 153.92
+     - not routed
+   * - setup slack SS / hold slack FF (ps)
+     - +119.2 / +13.2 (5 ps)
+     - +97.5 / +4.6 (10 ps)
+     - +39.8 / +10.1 (5 ps)
+     - +40.7 / +5.2 (10 ps)
+     - +59.7 / +12.8 (5 ps)
+     - not routed
+   * - sign-off
+     - PASS
+     - FAIL on goals alone (placed_cells), now a pending row
+     - PASS
+     - OPEN: goals (placed_cells, pending)
+     - PASS
+     - no layout
+
+A0 and B0 rebuilt in the same working tree to the six final DEFs of release 1.0, byte for byte
+(checksums against a build of a clone of 12c19f4: bank 3d1b5421, bank B0 24fe3c87, training
+64514382, training B0 0f428511, top d0c07818, top B0 8b92e416).
+
+Partitions: what each measure gained
+------------------------------------
+
+Each step below was judged at placement on the bank (``build/uoc_bank_c0/5_place.def``, cells
+without taps and macros) unless it names another stage or level.
+
+* Keeping none of the timing-driven placement's repair buffers
+  (``-keep_resize_below_overflow 0``): the bank's A0 placement kept 7,457 of them. Without them
+  the electrical repair at 90 ps inserted 5,997 buffers in 3,670 nets (3,353 pins over 90 ps,
+  in 2,356 nets: 973 driven by INVx1 and 531 by SDFHx1, most of two to sixteen loads), so the
+  90 ps limit, not the placer, needs most of the bank's buffering.
+* The scan flops' larger drives freed for the repairs (synthesis bars ``SDF*``, so the repair
+  could only buffer behind each SDFHx1), and drivers sized for slew before the repair
+  (``flow/c0/size_for_slew.tcl``): 3,608 buffers in 1,700 nets.
+* The setup repair before the tree ran for 9 late endpoints and inserted 7,575 buffers
+  (31,580 placed cells): the tool sizes all cells together before routing and buffers paths
+  that meet. With ``-skip_buffering`` it still inserted 1,362 and 2,029 buffers, so the stage now
+  runs it only where an endpoint is late, and then by sizing alone (``-sequence``).
+* The electrical repair keeps a margin of its own under the limit that it is given: aimed at
+  90 ps at once it put 4,076 buffers into the bank, aimed at 105 ps and then at 90 ps after
+  legalization 2,538, at 115 ps and then 90 ps 2,041, each ending with no pin over 90 ps on the
+  placement's estimates.
+* A layer plan for the bank's nets over 60 um (M5-M6) priced their wires 20 to 30% lower at
+  placement and took the bank to 24,165 placed cells, but detailed routing put 220 mm of the
+  bank's 314 mm of wire on M5 and M6 and left 93,896 violations, most of them shorts there;
+  training left 6,421. The partitions have no layer plan.
+* A clock gate sized before the tree for its registers' slew left the bank's gate driving its
+  tree's first buffers and the memories' clock chains at 77 to 89 ps against the 60 ps clock
+  limit: clock gates are left to the tree stage.
+* Port buffers: training's sign-off run without them failed electrical (126 ports meet logic
+  with no buffer), so every port keeps one (1,066 in the bank).
+* Hold: with 10 ps of uncertainty the bank's first full C0 layout held 1,559 hold cells. 826
+  stood on paths into D pins and 633 on scan links. The routing stage's hold repair padded ends
+  that met its margin (562 buffers for 3 late ends); it now repairs the ends that miss it alone.
+  The scan chains are stitched again by leaf of the tree after it is built
+  (``flow/c0/stitch_leaves.tcl``), and the tree stage's hold repair found 298 late endpoints
+  instead of 473 and took 203 cells instead of 498.
+* A planned scan enable tree (``flow/c0/scan_enable_tree.tcl``): 303 buffers in the bank, 151 in
+  training, 637 at the top, none of them driving a single pin.
+* A low-threshold twin in place of a regular one as the first step of sizing saved no buffer in
+  the bank and raised training's sign-off power at TT from 5.13 to 6.45 mW; it is not in the flow.
+* Synthesis from the C0 constraints buffers the netlists for slew with no wires (20,072 bank and
+  27,776 training cells against A0's 19,762 and 27,363).
+* The bank's pins spread along its whole east edge, inputs and outputs alternating (plan,
+  Stepping C0), for the top's global route (below). The bank's layout with spread pins and
+  without the low-threshold step held 24,292 cells (2,118 repair buffers besides the 1,066 port
+  buffers, 591 hold cells), against 25,406 before both changes.
+* The same bank from the A0 netlist held 25,234 cells (3,539 repair buffers): synthesis's own
+  buffers there serve the layout, so the bank synthesizes from its C0 constraints. Training from
+  the A0 netlist held 31,607 cells against 32,619 from its own, and synthesizes from A0's.
+* Training trades cells against area. With the scan flops' drives up to x4 and sizing aimed at
+  85 ps it held 31,607 cells (2,488 of 2,917 flops at x4, 0.45 um2 against 0.36) and 58.9%
+  utilization at placement, 59.4% routed, against the plan's 56 +- 2%; aimed at 90 ps, 32,288
+  cells and 59.9%; in four passes of sizing, 58.8% at placement; without larger flops, 34,019
+  cells and 58.5%; with drives up to x3, 33,312 cells, which stands, since its placement meets
+  the plan's band (the floorplan check in CI) and the others' do not.
+
+Top trials
+----------
+
+The top was placed on the C0 partitions' views and judged at global routing, which the routing
+stage refuses where a gcell edge is over its capacity away from a block's edge or by more than
+one track.
+
+Each trial below changed one thing against the one before it unless it says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed cells
+     - after the tree
+     - global route
+   * - placed views of the first C0 partitions; placement keeps none of its repair buffers,
+       drivers sized for slew, repair at 90 ps with every buffer, port buffers
+     - 33,523 (18,694 repair buffers, 8,856 of them BUFx3)
+     - not run
+     - not run
+   * - repair with BUFx8 to BUFx16f alone, aimed at 105 ps and then 90 ps
+     - 27,087 (12,258 repair buffers)
+     - not run
+     - not run
+   * - no port buffers, planned scan enable tree (637 buffers), aims 115 ps and 90 ps
+     - 25,819
+     - not run
+     - not run (the tree stage needs routed partition views)
+   * - routed C0 partition views, nets over 60 um planned on M6-M7
+     - 26,109
+     - 29,350: the A0 tree stage's setup repair buffered 1,234 paths that met, and its hold
+       repair took 1,383 cells
+     - about 1,800 gcell edges over along the spine and at the hub; worst at ``u_bank0``'s
+       south-east corner, 23 wires for 20 tracks
+   * - no layer plan
+     - the repair after legalization found 1,426 long wires and inserted 24,054 buffers in
+       20,910 nets; setup -1,111.7 ps
+     - not judged
+     - overflow (capacity 0 at the spine's east edge)
+   * - plan on M4-M7
+     - as without a plan: 20,563 buffers after legalization, setup -364.3 ps
+     - setup -708.5 ps
+     - overflow
+   * - plan on M5-M7, port buffers again (sign-off holds every port to one)
+     - 26,641
+     - 28,750 (the tree stage's setup repair left out, slack +0.7 ps; hold repair of late ends
+       alone)
+     - 1,144 gcell edges over (921 by one track, 82 by three), along the spine north of the hub
+   * - as the last, the plan kept for the placement's repairs and cleared before routing
+     - 26,641
+     - setup +12.2 ps
+     - 1,584 edges over
+   * - plan on M6-M7 for nets over 150 um alone
+     - 28,465
+     - setup +1.8 ps
+     - 2,054 edges over
+   * - an incremental global placement after the first repair, to spread its buffers
+     - the second repair found 1,583 long wires and inserted 5,905 buffers
+     - not run
+     - not run
+   * - a partial placement blockage (30%) over the spine, y = 160 to 310 um
+     - detailed placement failed (DPL-0033)
+     - not run
+     - not run
+   * - A0's placement with the C0 constraints and partitions (control)
+     - 50,787
+     - 47,088
+     - 72 edges over, one track each, in gcells just inside the banks' spine edges
+   * - M5-M7, banks with pins spread along their whole east edge
+     - 26,352
+     - 29,839, setup -90.0 ps
+     - 976 edges over (915 by one track), now along the spine south of the hub (y = 140 to
+       220 um)
+
+
+What limits what remains
+------------------------
+
+* Bank: of the 4,220 cells over its synthesized 20,072, 1,066 are port buffers that sign-off
+  requires and 2,118 are repair buffers for the 90 ps limit on a netlist whose flops have a
+  single weak inverting output; the goal leaves 3,628. C0's own check of the memory clock lead
+  fails on this layout: the data macros' clocks lead the registers by 15 ps at SS and 3 to 5 ps
+  at FF, against the plan's 20 ps and 10 ps (the chains now step every 60 um; hung 150 ps ahead
+  of their target instead of 100 ps they came out the same, and that setting is not kept).
+* Training: the sizing that keeps its cell count under the goal raises its area over the
+  plan's utilization band; no attempt met both, and the routed layout is at 59.4%.
+* Top: every trial without the placement's kept buffers overflowed global routing along the
+  spine, where the four banks' 4,264 pins meet about 770 vertical tracks, and at the hub. A
+  layer plan is needed by the repair's estimates (without it the repair after legalization broke
+  down) and crowds the upper layers in the spine. What remains to try: a pin plan that sends
+  some bank buses over the banks on M7 rather than along the spine, a density limit in the spine
+  that the legalizer keeps, or a wider spine, which changes the floorplan and needs a design
+  review. Until then no C0 top exists, its own checks (flat timing, scan shift through the top,
+  idle power) have not run for C0, and C0 is not signed off.
