@@ -278,7 +278,7 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 5,622
      - Release 1.0, B0 ECO
    * - ``uoc_bank`` C0
-     - 00ec8a7
+     - b439680
      - C0 flow to GDS, sign-off with ``--record`` (FAIL on placed cells alone, pending)
      - 97.5
      - 0
@@ -289,7 +289,7 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 3,714
      - C0 recovery
    * - ``uoc_train`` C0
-     - 00ec8a7
+     - b439680
      - C0 flow to GDS (flops up to x3), sign-off with ``--record`` (OPEN on placed cells)
      - 40.7
      - 0
@@ -300,7 +300,7 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 4,836
      - C0 recovery
    * - ``uoc_top`` C0
-     - 00ec8a7
+     - b439680
      - C0 placement, tree and global route on the C0 partitions' routed views (best of twelve
        trials)
      - -90.0 (after the tree, estimates)

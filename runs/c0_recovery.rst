@@ -19,8 +19,8 @@ Cells by class
 --------------
 
 A0 figures are those of release 1.0 (record Closure of revision A0 for the classes, sign-off's
-figures in ``runs/signoff.csv``). C0's partitions are the layouts of the working tree at 00ec8a7
-with the settings committed after it (training's flops up to x3), judged by sign-off with
+figures in ``runs/signoff.csv``). C0's partitions are the layouts of the working tree at b439680
+(training's flops up to x3), judged by sign-off with
 ``--record``; C0's top has no routed layout, and its column gives the best trial (below).
 Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
 
