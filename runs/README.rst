@@ -311,3 +311,26 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 29,839
      - not read
      - C0 recovery
+   * - ``uoc_top`` C0
+     - 00bfb7f, working tree
+     - trial: repair buffers spread by a placement of their own, earlier cells held; to global
+       route
+     - -58.9 (after the tree, estimates)
+     - -0.321
+     - 14.1 (after the tree, SS)
+     - 103,257 gcell edges (router's count)
+     - not run
+     - 49,671 (after the tree, without taps and fill)
+     - not read
+     - C0 recovery
+   * - ``uoc_top`` C0
+     - 00bfb7f, working tree
+     - trial: layer plan M3-M7 for nets over 60 um; to global route
+     - 5.0 (after the tree, estimates)
+     - 0
+     - 19.2 (after the tree, SS)
+     - 2,695 gcell edges (router's count)
+     - not run
+     - 28,438 (after the tree, without taps and fill)
+     - not read
+     - C0 recovery

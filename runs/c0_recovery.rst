@@ -247,7 +247,93 @@ Each trial below changed one thing against the one before it unless it says othe
      - 29,839, setup -90.0 ps
      - 976 edges over (915 by one track), now along the spine south of the hub (y = 140 to
        220 um)
+   * - as the last, and the scan enable tree's and the first repair's buffers (10,291) spread by
+       an incremental global placement of their own, every earlier cell held in place (working
+       tree of 00bfb7f)
+     - 29,991 (legalization: average 0.4 um, at most 71.9 um)
+     - 49,671: the tree stage's electrical repairs found 676 and 303 long wires and inserted
+       12,070 and 17,588 buffers; setup -58.9 ps at SS
+     - 103,257 edges short of free tracks by the router's count, up to 15 wires for none inside
+       the banks' spine edges, along the whole spine
+   * - as the one before it, the layer plan on M3-M7 in place of M5-M7, so that the spine's
+       long nets may take its M3 tracks (working tree of 00bfb7f)
+     - 26,515 (the repairs inserted 9,870 and then 1,212 buffers); setup +14.1 ps
+     - 28,438
+     - 2,695 edges short by the router's count (1,039 with M5-M7), worst at ``u_bank1``'s spine
+       edge at y = 198 um
 
+
+Top congestion, measured
+------------------------
+
+Read on the working tree of 00bfb7f, on the tree stage's databases of the A0 top (release 1.0
+settings, which routed with one gcell edge over) and of the C0 trials, by scripts run in the
+place and route tool's shell (not kept in the project): nets whose pins all lie between x = 150
+and 185 um (the spine, 160.7 to 172.7 um, and the banks' pin bands) and whose pins lie on both
+sides of a horizontal line across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line across the spine (y, um)
+     - 130
+     - 160
+     - 190
+     - 215 (hub)
+     - 250
+     - 310
+     - 340
+   * - A0
+     - 389
+     - 215
+     - 463
+     - 669
+     - 508
+     - 68
+     - 288
+   * - C0, A0's bank pin plan, M5-M7
+     - 343
+     - 200
+     - 455
+     - 718
+     - 736
+     - 68
+     - 278
+   * - C0, bank pins along the whole edge, M5-M7
+     - 575
+     - 708
+     - 722
+     - 718
+     - 609
+     - 589
+     - 513
+
+* The pin plan sets the profile. With each bank's inputs on the half of its edge nearer the hub
+  and its outputs on the far half (A0), only the hub and the spine's ends carry 500 to 700 nets;
+  with inputs and outputs alternating along the whole edge every line carries about 700, so the
+  spine has no stretch left for detours. Alternating the pins spread them at the hub, but it
+  doubled the nets across the middle of each bank's edge.
+* A0's routed layout (final DEF of release 1.0) carries the 670 wires across the hub line on M3
+  (308), M5 (209) and M7 (153). The layer plan on M5-M7 keeps C0's long nets off M3 there; the
+  router's guides in C0 fill M3 (about 400), M5 (about 340) and M7 (about 220) at every line
+  from y = 130 to 250 um. Opening M3 to the plan (M3-M7) gave the estimates a higher resistance
+  and more buffers, and more edges short (table above).
+* Buffer trees that cross back. North of the hub (y = 250 um), 152 of the 580 signals that cross
+  the line in the trial with A0's pin plan cross it twice, against 3 of 501 in A0. An example is
+  ``fill_data[371]``: the repair split it between the pairs with a buffer at (166.0, 253.4) um,
+  21 um north of the hub, so that the south pair's branch runs back down the spine past the hub.
+  The first legalization after the repair moved cells 1.3 um on average and up to 71.1 um: the
+  spine's rows beside the hub were 80 to 95% full, while the middle channel beside it held 5 to
+  17% of its rows. A0's placement keeps the buffers that its timing-driven passes insert, and
+  spreads them with the rest, so its trees split where there is room.
+* Spreading the new buffers alone by an incremental global placement, with every earlier cell
+  held (trial above), did not serve: with 3.5% of the area movable the placer drew the buffers
+  away from their wires into empty rows, the tree stage's repairs then found hundreds of long
+  wires and inserted 29,658 buffers, and global routing came out far worse.
+
+Placed counts in the two trials of 00bfb7f's working tree and this section's are instances other
+than the partitions, taps and fill, counted in the tool's shell; by that count the trial before
+them holds 26,066 placed cells and 29,839 after the tree.
 
 What limits what remains
 ------------------------
@@ -257,7 +343,13 @@ What limits what remains
   single weak inverting output; the goal leaves 3,628. C0's own check of the memory clock lead
   fails on this layout: the data macros' clocks lead the registers by 15 ps at SS and 3 to 5 ps
   at FF, against the plan's 20 ps and 10 ps (the chains now step every 60 um; hung 150 ps ahead
-  of their target instead of 100 ps they came out the same, and that setting is not kept).
+  of their target instead of 100 ps they came out the same, and that setting is not kept). The
+  tree stage's log gives the cause: both data macros hang from the tree's root net, 154 and
+  134 um away, over chains of three buffers (A0: two, at 100 um steps), and the C0 registers'
+  mean arrival is 10.7 ps earlier than A0's (239.5 against 250.2 ps at SS), so that at the tree
+  stage ``u_data0`` led by 8.5 ps (A0 31.9 ps). A chain that starts nearer the pin, from a tree
+  net that arrives early enough, or steps that meet the 90 ps limit with fewer buffers, have not
+  been tried.
 * Training: the sizing that keeps its cell count under the goal raises its area over the
   plan's utilization band; no attempt met both, and the routed layout is at 59.4%.
 * Top: every trial without the placement's kept buffers overflowed global routing along the
@@ -266,5 +358,9 @@ What limits what remains
   down) and crowds the upper layers in the spine. What remains to try: a pin plan that sends
   some bank buses over the banks on M7 rather than along the spine, a density limit in the spine
   that the legalizer keeps, or a wider spine, which changes the floorplan and needs a design
-  review. Until then no C0 top exists, its own checks (flat timing, scan shift through the top,
+  review. The measurements above (Top congestion, measured) point at two causes that the next
+  trials take on: the pin plan's flat profile of about 700 nets along the spine (A0's halves give
+  500 to 700 at the hub and the ends alone), and repair trees that split away from the hub and
+  cross back, since the legalizer moves their buffers along full spine rows. Until then no C0 top
+  exists, its own checks (flat timing, scan shift through the top,
   idle power) have not run for C0, and C0 is not signed off.
