@@ -347,9 +347,12 @@ What limits what remains
   tree stage's log gives the cause: both data macros hang from the tree's root net, 154 and
   134 um away, over chains of three buffers (A0: two, at 100 um steps), and the C0 registers'
   mean arrival is 10.7 ps earlier than A0's (239.5 against 250.2 ps at SS), so that at the tree
-  stage ``u_data0`` led by 8.5 ps (A0 31.9 ps). A chain that starts nearer the pin, from a tree
-  net that arrives early enough, or steps that meet the 90 ps limit with fewer buffers, have not
-  been tried.
+  stage ``u_data0`` led by 8.5 ps (A0 31.9 ps). A trial on the working tree of 8563858 with a
+  buffer every 80 um (two on each data macro's chain) led by 36.5 and 37.3 ps at the tree stage,
+  but its ECO stage left eleven clock pins over the 60 ps limit, up to 83.0 ps at a chain
+  buffer's input and 80.1 ps on the root net's buffers (the 60 um chains read up to 64.6 ps in
+  the same report, which sign-off passed); it is not kept. A chain that starts nearer the pin,
+  from a tree net that arrives early enough, has not been tried.
 * Training: the sizing that keeps its cell count under the goal raises its area over the
   plan's utilization band; no attempt met both, and the routed layout is at 59.4%.
 * Top: every trial without the placement's kept buffers overflowed global routing along the
