@@ -40,3 +40,11 @@ proc clear_net_layers {net_names} {
   }
   set_net_routing -reset $net_names
 }
+
+# Cures of nets that switching neighbours may throw: beside the constraints' limits, the tool's
+# repairs cure wires among and over hardened blocks and the inputs of blocks for crosstalk, which
+# no limit of this design asks for. set_signoff_parts -noise_cures 0 ends them; the setting is
+# kept in the design database, so the later stages keep it.
+proc noise_cures_off {} {
+  set_signoff_parts -noise_cures 0
+}
