@@ -200,11 +200,10 @@ proc pin_edge {bterm die_box dbu} {
   return [list none 0]
 }
 
-# Each rule is a port pattern, a direction or "any", the edge and, for the bank, the half.
-# C0's bank spreads inputs and outputs alike over its east edge (plan, Stepping C0).
+# Each rule is a port pattern, a direction or "any", the edge and, for the bank, the half. A
+# stepping's level takes its A0 level's rules unless it names its own (C0 names none).
 set pin_rules {
   uoc_bank {{* INPUT east low} {* OUTPUT east high}}
-  uoc_bank_c0 {{* any east any}}
   uoc_train {{* any north any}}
   uoc_top {
     {lookup_* any north any} {clk any north any} {rst_n any north any}
