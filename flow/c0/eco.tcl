@@ -32,6 +32,36 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco: [llength $nets] nets at the route's last markers"
 
+# Signal nets on the pins of blocks that lie within $reach um of a box (um).
+proc block_pin_nets_near {x1 y1 x2 y2 reach} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set box [lmap v [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]] \
+    {expr {round($v * $dbu)}}]
+  lassign $box bx1 by1 bx2 by2
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set ib [$inst getBBox]
+    if {[$ib xMax] < $bx1 || [$ib xMin] > $bx2 || [$ib yMax] < $by1 || [$ib yMin] > $by2} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pb [$iterm getBBox]
+      if {[$pb xMax] >= $bx1 && [$pb xMin] <= $bx2 && [$pb yMax] >= $by1 && [$pb yMin] <= $by2} {
+        lappend found [$net getName]
+      }
+    }
+  }
+  return $found
+}
+
 # Routes the given nets again: their wires are destroyed and routed anew, which cleared a marker
 # that the router had left at a bank pin. The signal nets at any marker that the new route
 # leaves are routed again from scratch, up to eco_route_tries times in all, as the B0 ECO does:
@@ -70,6 +100,17 @@ proc route_again {nets round} {
       if {$name ni {VDD VSS} && $name ni $nets && [$block findNet $name] ne "NULL"
           && [[$block findNet $name] getSigType] ne "CLOCK"} {
         lappend nets $name
+      }
+    }
+    # A marker between a net and a block (its pins stand inside its obstruction) came back at
+    # every try at the C0 top: there the nets on the block's pins within a micron of the marker
+    # are routed again too, so that the net may reach its pin on another track.
+    foreach {match x1 y1 x2 y2} [regexp -all -inline \
+        {srcs: net:\S+ inst:\S+\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+      foreach name [block_pin_nets_near $x1 $y1 $x2 $y2 1.0] {
+        if {$name ni $nets} {
+          lappend nets $name
+        }
       }
     }
     if {![llength $nets]} {
@@ -357,6 +398,8 @@ if {[info exists eco_slew_margin]} {
   }
   puts "eco: $data data pins and $clock clock pins over their slew limit after $round rounds (slow corner)"
   if {$data > 0} {
+    # the stage's database is kept under another name, to read what the repair left
+    write_db $env(LEVEL_DIR)/8_eco_failed.odb
     error "eco: $data data pins over their slew limit, listed in 8_eco_electrical.rpt"
   }
   if {$hold < $eco_hold_target} {

@@ -65,6 +65,19 @@ if {[info exists placement_blockages]} {
   puts "place: [llength $placement_blockages] partial placement blockages"
 }
 
+# A level may split the nets that reach both bank pairs at the hub before the repairs
+# (hub_split_box: the rows where the split buffers stand, {x1 y1 x2 y2} in um), from drivers in
+# the region hub_split_from, with buffers of hub_split_cell one every hub_split_pitch um. They
+# stand before global placement, which places the rest round them, and they and the nets behind
+# them are held through the placement's repairs.
+set hub_split_held {}
+if {[info exists hub_split_box]} {
+  source $env(FLOW_DIR)/c0/hub_split.tcl
+  set hub_split_held [c0_hub_split $block [[ord::get_db] findMaster $hub_split_cell] $hub_split_box \
+    $hub_split_pitch $hub_split_from {u_bank0 u_bank1} {u_bank2 u_bank3}]
+  puts "place: [expr {[llength $hub_split_held] / 2}] nets split at the hub"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density -random_seed 1 \
   -keep_resize_below_overflow [expr {$placement_keeps_buffers ? 1.0 : 0.0}]
@@ -257,6 +270,12 @@ if {[info exists long_net_layers_route] && !$long_net_layers_route} {
   clear_net_layers $planned
 }
 
+foreach object $hub_split_held {
+  $object setDoNotTouch 0
+  if {[$object getObjectType] eq "dbInstObj"} {
+    $object setPlacementStatus PLACED
+  }
+}
 write_db $env(LEVEL_DIR)/5_place.odb
 write_def $env(LEVEL_DIR)/5_place.def
 

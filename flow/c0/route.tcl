@@ -12,6 +12,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer M5
 set report_dir $env(LEVEL_DIR)/reports
 set block [ord::get_db_block]
+# A level may turn off the repairs' cures of wires that switching neighbours may throw
+# (noise_cures 0), which no limit asks for, from this stage on; the ECO stage keeps the setting,
+# which the database holds. Turned off at placement, it changed the timing-driven placement, and
+# the repair after legalization inserted 5,589 buffers (716 with it on).
+source $env(PNR_OPTIONS)
+if {[info exists noise_cures] && !$noise_cures} {
+  noise_cures_off
+}
 
 # global route
 # A block's pins stand in a band 0.4 um deep along its edge, inside its obstruction, so the gcell
@@ -48,7 +56,11 @@ proc hold_cells_barred {} {
 # and the hold repair mends the ends that miss the margin alone.
 source $env(PNR_OPTIONS)
 global_route -start_incremental
-repair_design
+# A level may leave out the electrical repair here (route_repair_design 0) and leave slew to the
+# ECO stage, which repairs it on the extracted wires.
+if {![info exists route_repair_design] || $route_repair_design} {
+  repair_design
+}
 if {[worst_slack -max] < 0} {
   repair_timing -setup
 }
@@ -70,6 +82,21 @@ if {$antenna_faults} {
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental
+}
+
+# A level may drop the layer plan before detailed routing (long_net_layers_detailed 0), which then
+# follows the global route's guides: global routing keeps to the plan as far as it can and puts
+# the rest on other layers, while detailed routing held the planned nets to their layers, and at
+# the C0 top it left 3,865,839 violations after its first pass, most of them shorts on M6 in the
+# middle channel and the strips, where M6 is the plan's only horizontal layer.
+if {[info exists long_net_layers_detailed] && !$long_net_layers_detailed} {
+  set planned {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend planned [$net getName]
+    }
+  }
+  clear_net_layers $planned
 }
 
 # detailed route

@@ -1,5 +1,10 @@
 source $env(FLOW_DIR)/uoc_top/settings.tcl
 
+# clock trunks
+# A trunk buffer every 60 um (A0: 100 um): on the C0 top's routed wires the trunks' buffer inputs
+# read up to 84 ps at the slow corner against the 60 ps limit, and a BUFx16f has no larger size.
+set clock_trunk_step 60
+
 # C0 placement
 # The timing-driven placement keeps none of the buffers that its repair passes put on a
 # placement not yet spread; the repairs after it buffer the spread placement.
@@ -41,3 +46,27 @@ set scan_tree_leaf_cell BUFx4f_ASAP7_75t_R
 set scan_tree_fanout 12
 set scan_tree_span 80
 set scan_tree_cell BUFx8_ASAP7_75t_R
+
+# The nets that reach both bank pairs from the fill stage are split at the hub by one strong
+# buffer each, in the middle channel's rows west of the spine (flow/c0/hub_split.tcl).
+set hub_split_box {80.0 226.68 158.7 238.66}
+set hub_split_from fill_stage
+set hub_split_cell BUFx16f_ASAP7_75t_R
+set hub_split_pitch 3.6
+
+# From the routing stage on, the repairs' cures of wires that switching neighbours may throw
+# among the partitions and at their inputs are off, since no limit asks for them. (With them on
+# and off the repair on global routes inserted 19,112 and 19,243 buffers, so they were not what
+# drove that repair; the routing stage now runs no electrical repair.)
+set noise_cures 0
+
+# The layer plan is dropped before detailed routing, which then follows the global route's
+# guides: held to M5-M7, detailed routing left 3,865,839 violations after its first pass, most
+# of them shorts on M6 in the middle channel and the strips (flow/c0/route.tcl). Dropped before
+# global routing instead, the global route was 11,182 gcell edges short.
+set long_net_layers_detailed 0
+# No electrical repair on global routes: it found 1,291 slew violations but buffered 16,510 nets
+# (19,243 buffers) that met the 90 ps limit too narrowly for what routing may add, after which
+# global routing overflowed and detailed routing left 468,332 markers. The setup and hold
+# repairs still run there, and the ECO stage repairs slew on the extracted wires.
+set route_repair_design 0
