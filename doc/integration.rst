@@ -677,16 +677,15 @@ where the B0 partitions' views load its tree.
 Stepping C0
 -----------
 
-C0 is not released: its partitions are built and judged, and its top does not route yet (record
-C0 recovery). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
-their order; the bank's pins stay on its east edge, on M4 and M6, but inputs and outputs
-alternate along the whole edge (plan, Stepping C0), so the bank pin table above holds for A0
-and B0 only, and a C0 parent reads the pins from the C0 bank's LEF. C0 times every level against
+C0 is not released: its partitions are built and judged, and its top is routed but its ECO stage
+does not close yet (record C0 recovery). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
+their order, and the bank's pins too (plan, Stepping C0), so the bank pin table above holds
+for C0 as well. C0 times every level against
 10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register latencies
 written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock pin) are
-226.6, 164.3 and 128.5 ps at SS, TT and FF for the bank, and 197.5, 142.9 and 111.5 ps for
-training. Sign-off power at TT on the workload is 33.40 mW for a C0 bank and 5.31 mW for C0
-training; IR drop and the top's figures wait for a routed C0 top.
+260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 197.5, 142.9 and 111.5 ps for
+training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.31 mW for C0
+training; IR drop and the top's figures wait for a C0 top that closes its ECO stage.
 
 Hand-off
 --------

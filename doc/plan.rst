@@ -495,9 +495,27 @@ a fifth more for what layout adds in a partition and as much again at the top). 
 outlines, the macros, the partition placement, the channels, the top's pins and their order, and
 every target stay as above.
 
-The bank's pins stay on its east edge, on M4 and M6 alternately, but inputs and outputs alternate
-along the whole edge in proportion to their numbers, each group in its A0 order. With the inputs
-on the half that faces the hub, as in A0, the four banks' 2,300 inputs stand within 70 um of the
-hub, and once C0 took out the buffers that A0's placement keeps, the top's global route
-overflowed at the hub and along the spine beside it. The other levels' pins are unchanged. The
-trials and their figures are in the run record C0 recovery.
+Every level's pins stay as in A0, the bank's too: inputs on the half of its east edge that faces
+the hub, outputs on the far half. A first C0 bank alternated inputs and outputs along the whole
+edge, to spread the pins at the hub; at the top that carried about 700 nets across every line of
+the spine (200 to 700 with the halves) and global routing ran short along its whole length, so
+it was dropped.
+
+Without the buffers that A0's placement keeps, the fill bus is buffered after placement. Each
+bit runs from the fill stage at the west edge along the middle channel to the hub and there turns
+north and south to the two pairs' pins; left to the electrical repair, it took a chain of small
+buffers along the channel and three or four more in the spine beside the hub, where the rows
+filled and legalization moved buffers along them, so trees crossed the hub twice. C0's top
+therefore places one strong buffer for each bit that reaches both pairs in the middle channel's
+rows west of the hub before global placement (BUFx16f, one every 3.6 um within x = 80 to
+158.7 um), which drives the four bank pins over the spine's wire alone. With these buffers the
+top's global route passes.
+
+The layer plan (nets over 60 um on M5-M7) prices the placement's repairs and steers global
+routing, which spills what the plan's layers cannot hold onto the others; detailed routing held
+the planned nets to their layers and ran short on M6, the plan's only horizontal layer, in the
+middle channel and the strips. The top therefore drops the plan before detailed routing, which
+follows the global route. Its routing stage runs no electrical repair on global routes, which
+buffered every net that met the 90 ps limit narrowly (16,510 nets) and broke the routing; the
+ECO stage repairs slew on the extracted wires. The top's clock trunks take a buffer every 60 um.
+The trials and their figures are in the run record C0 recovery.

@@ -334,3 +334,26 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 28,438 (after the tree, without taps and fill)
      - not read
      - C0 recovery
+   * - ``uoc_bank`` C0
+     - f1b22eb, working tree with the hub split
+     - C0 flow to GDS with A0's pin halves, sign-off with ``--record`` (OPEN on placed cells)
+     - 24.1
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 25,324
+     - 3,806
+     - C0 recovery
+   * - ``uoc_top`` C0
+     - f1b22eb, working tree with the hub split
+     - C0 flow on the C0 partitions' routed views through detailed routing; the ECO stage fails
+       (routing markers at the spine's north end in its third round)
+     - 24.4 (routing stage, extracted)
+     - 0
+     - -3.6 (FF, routing stage, before the ECO's hold repair)
+     - 8 gcell edges, one track at block edges
+     - 0 after detailed routing; 32 in the ECO's third round
+     - 27,856 (before the ECO, without taps and fill)
+     - not read
+     - C0 recovery

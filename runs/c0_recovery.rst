@@ -19,9 +19,12 @@ Cells by class
 --------------
 
 A0 figures are those of release 1.0 (record Closure of revision A0 for the classes, sign-off's
-figures in ``runs/signoff.csv``). C0's partitions are the layouts of the working tree at b439680
-(training's flops up to x3), judged by sign-off with
-``--record``; C0's top has no routed layout, and its column gives the best trial (below).
+figures in ``runs/signoff.csv``). C0's training is the layout of the working tree at b439680
+(flops up to x3) and C0's bank the layout with A0's pin halves (working tree of the commit that
+brought the halves back, the flow as committed with the hub split), each judged by sign-off with
+``--record``; C0's top has no layout past detailed routing, and its column gives the routed
+trial (below). The bank's counts by class (repair, scan enable, hold and clock cells) are of the
+b439680 layout and were not counted again on the layout with the halves.
 Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
 
 .. list-table::
@@ -43,11 +46,11 @@ Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
      - 13,626
    * - placed cells (goal)
      - 29,355
-     - 24,292 (23,700)
+     - 25,324 (23,700); 24,292 with pins alternating
      - 35,763
      - 33,312 (32,800)
      - 39,571
-     - 26,352 placed, 29,839 after the tree (27,300)
+     - 24,198 placed, 26,856 after the tree, 27,856 routed before the ECO stage (27,300)
    * - repair buffers
      - 9,194
      - 3,184
@@ -78,39 +81,39 @@ Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
      - not routed
    * - cell area (um2)
      - 3,814.8
-     - 3,713.9
+     - 3,806.1
      - 4,647.7
      - 4,836.4
      - 5,520.8
      - not routed
    * - wire length (um)
      - 304,072
-     - 278,887
+     - 299,976
      - 238,783
      - 237,320
      - 829,049
      - not routed
    * - sign-off power, TT, workload (mW)
      - 33.19
-     - 33.40
+     - 34.02
      - 5.13
      - 5.31
      - 153.92
      - not routed
    * - setup slack SS / hold slack FF (ps)
      - +119.2 / +13.2 (5 ps)
-     - +97.5 / +4.6 (10 ps)
+     - +24.1 / +6.1 (10 ps)
      - +39.8 / +10.1 (5 ps)
      - +40.7 / +5.2 (10 ps)
      - +59.7 / +12.8 (5 ps)
      - not routed
    * - sign-off
      - PASS
-     - FAIL on goals alone (placed_cells), now a pending row
+     - OPEN: goals (placed_cells, pending)
      - PASS
      - OPEN: goals (placed_cells, pending)
      - PASS
-     - no layout
+     - no layout: the ECO stage fails
 
 A0 and B0 rebuilt in the same working tree to the six final DEFs of release 1.0, byte for byte
 (checksums against a build of a clone of 12c19f4: bank 3d1b5421, bank B0 24fe3c87, training
@@ -335,6 +338,106 @@ Placed counts in the two trials of 00bfb7f's working tree and this section's are
 than the partitions, taps and fill, counted in the tool's shell; by that count the trial before
 them holds 26,066 placed cells and 29,839 after the tree.
 
+Top trials on A0's bank pins, with the fill bus split at the hub
+-----------------------------------------------------------------
+
+Made on working trees of 0ecf828 (the C0 bank rebuilt with A0's pin halves, training as before),
+judged at global routing and then routed; each trial keeps the one before it unless it says
+otherwise. Placed counts are instances other than the partitions, taps and fill, from the stage's
+DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placed cells
+     - after the tree
+     - global route and after
+   * - A0's bank pins (inputs on the half that faces the hub) again
+     - 25,822
+     - not judged
+     - 2,625 gcell edges short, up to 262% near (157.3, 210.9) um, beside the hub; the spine's
+       rows at y = 210 to 250 um held about 1,350 of the repair's buffers, three or four for each
+       fill bit
+   * - one BUFx16f for each of the 427 nets that reach both bank pairs from the fill stage,
+       placed after global placement in the middle channel's rows west of the hub, its net held
+       from the repairs (``flow/c0/hub_split.tcl``)
+     - the legalizer moved all 427 buffers into the spine beside the hub
+     - not run
+   * - as the last, the buffers held (FIRM) through legalization
+     - the legalization moved other cells up to 98.7 um; the repair after it inserted 5,866
+       buffers; setup -133.6 ps
+     - not run
+   * - the split buffers placed and held before global placement, for the 441 nets driven from
+       the fill stage's region, one every 3.6 um within x = 80 to 158.7 um
+     - 24,198
+     - 26,820 (1,011 hold cells)
+     - 9 gcell edges one track short, all at block edges, which the routing stage accepts: the
+       C0 top's first global route that passes
+   * - routing stage as for the partitions (electrical repair on global routes)
+     - 24,198
+     - 26,820
+     - the repair found 1,291 slew violations and buffered 16,312 nets (19,112 buffers), most of
+       them nets that met 90 ps too narrowly for what routing may add; setup -107.2 ps after it;
+       global routing then overflowed and detailed routing left 468,332 markers
+   * - the repairs' cures of crosstalk among the partitions off from placement on
+     - global placement changed; the repair after legalization inserted 5,589 buffers (716
+       with the cures on)
+     - not judged
+     - 41,839 edges short
+   * - the cures off from the routing stage on
+     - 24,198
+     - 26,820
+     - the repair on global routes inserted 19,243 buffers in 16,510 nets: the cures were not
+       what drove it
+   * - no electrical repair on global routes (setup and hold repairs only)
+     - 24,198
+     - 26,820
+     - setup +21.1 ps, hold +5.4 ps (FF) after the repairs, 8 edges over; detailed routing left
+       3,865,839 violations after its first pass (3,393,481 shorts on M6, in the middle channel,
+       the strips and the spine's ends, where M6 is the layer plan's only horizontal layer) and
+       stopped with 420,864
+   * - the layer plan dropped before global routing
+     - 24,198
+     - 26,820
+     - 11,182 edges short, up to 331% near (136.8, 224.6) um in the middle channel
+   * - the layer plan kept for global routing and dropped before detailed routing, which follows
+       the global route's guides
+     - 24,198
+     - 26,820
+     - detailed routing: 0 violations, 27,942 cells; SS setup +45.1 ps, FF hold -3.8 ps before
+       the ECO stage
+   * - ECO stage (repair of slew and hold on extracted wires)
+     - 24,198
+     - 26,820
+     - 619 pins over their slew limit at first; a marker between a new net and ``u_bank2``'s
+       edge on M6 came back at three tries, and went once the nets on the bank pins within a
+       micron were routed again too (``flow/c0/eco.tcl``); after five rounds 11 data pins (D
+       pins of the north pair registers ``u_steer.north_data``, up to 125 ps, and a repair
+       buffer's input at 156 ps) and 7 clock pins (trunk buffer inputs, up to 84 ps against
+       60 ps) over: the stage fails
+   * - clock trunks with a buffer every 60 um (A0: 100 um), for the trunk inputs' 84 ps; the
+       ECO's repair allowed to size the spine's pair gates; six tries of routing again
+     - 24,198
+     - 26,856
+     - global route 8 edges one track short at block edges; detailed routing 0 violations,
+       27,856 cells; ECO: 588 pins over at first, 24 after round 2; round 3 left markers at the
+       spine's north end (x = 160 to 180 um, y = 360 to 380 um) that went from 716 to 238, 61,
+       54, 294 and 244 over six tries: the stage fails
+   * - as the last, the pair gates left to the placement's dont_touch and three tries
+       (the flow as committed)
+     - 24,198
+     - 26,856
+     - the same route; ECO: 588, 59 and 24 pins over in the first rounds; round 3 left 50, 27
+       and 32 markers at the spine's north end: the stage fails, and no C0 top layout exists to
+       sign off
+
+Measured on the placed top of the split trial, at the tree stage's database: on placement
+estimates all but 17 of 57,034 signal load pins read under 80 ps at the slow corner; on global
+routes 1,506 pins in 1,313 nets read over 90 ps. The worst are two-pin nets between repair
+buffers whose global route runs about three times their pins' box (``net125934``, 76 um: wire
+capacitance 13.1 fF on estimates, 43.5 fF on the global route).
+
 What limits what remains
 ------------------------
 
@@ -355,15 +458,15 @@ What limits what remains
   from a tree net that arrives early enough, has not been tried.
 * Training: the sizing that keeps its cell count under the goal raises its area over the
   plan's utilization band; no attempt met both, and the routed layout is at 59.4%.
-* Top: every trial without the placement's kept buffers overflowed global routing along the
-  spine, where the four banks' 4,264 pins meet about 770 vertical tracks, and at the hub. A
-  layer plan is needed by the repair's estimates (without it the repair after legalization broke
-  down) and crowds the upper layers in the spine. What remains to try: a pin plan that sends
-  some bank buses over the banks on M7 rather than along the spine, a density limit in the spine
-  that the legalizer keeps, or a wider spine, which changes the floorplan and needs a design
-  review. The measurements above (Top congestion, measured) point at two causes that the next
-  trials take on: the pin plan's flat profile of about 700 nets along the spine (A0's halves give
-  500 to 700 at the hub and the ends alone), and repair trees that split away from the hub and
-  cross back, since the legalizer moves their buffers along full spine rows. Until then no C0 top
-  exists, its own checks (flat timing, scan shift through the top,
-  idle power) have not run for C0, and C0 is not signed off.
+* Top: on A0's bank pins, with the fill bus split at the hub and the layer plan dropped before
+  detailed routing, the C0 top now passes global routing (8 gcell edges one track short, all at
+  block edges) and detailed routing (0 violations) at 27,856 cells, against the goal of 27,300
+  and A0's 39,571. What stops it is the ECO stage: the repair of slew on the extracted wires
+  leaves the north pair registers' D pins over 90 ps, and the rounds that buffer them leave
+  routing markers at the spine's north end, where the spine's wires turn into the north strip.
+  The repair on global routes, which would have buffered these nets before detailed routing,
+  buffered 16,510 nets that met the limit narrowly and broke the routing (table above). Not yet
+  tried: a plan of the north pair's response wires (gate in the spine to register in the strip)
+  as the fill bus's, with their buffers placed before global placement, and room kept at the
+  spine's north end. Until then no C0 top layout exists, its own checks (flat timing, scan shift
+  through the top, idle power) have not run for C0, and C0 is not signed off.

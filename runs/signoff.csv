@@ -41,18 +41,18 @@ uoc_bank_c0,bench_lines_per_kcycle,1000
 uoc_bank_c0,bench_load_end_ns,4722
 uoc_bank_c0,bench_load_start_ns,274
 uoc_bank_c0,bench_lookup_latency_cycles,6
-uoc_bank_c0,cell_area_um2,3713.85
+uoc_bank_c0,cell_area_um2,3806.07
 uoc_bank_c0,core_area_um2,19712.2
 uoc_bank_c0,die_area_um2,19712.2
 uoc_bank_c0,excepted_endpoints,0
 uoc_bank_c0,exceptions,2
-uoc_bank_c0,hold_slack_ns,0.004574
+uoc_bank_c0,hold_slack_ns,0.006063
 uoc_bank_c0,period_ns,1.111
-uoc_bank_c0,power_mw,33.3976
-uoc_bank_c0,setup_slack_ns,0.097472
+uoc_bank_c0,power_mw,34.0222
+uoc_bank_c0,setup_slack_ns,0.024062
 uoc_bank_c0,synth_cells,20072
 uoc_bank_c0,timed_endpoints,16856
-uoc_bank_c0,wire_length_um,278887
+uoc_bank_c0,wire_length_um,299976
 uoc_top,bench_idle_end_ns,6064
 uoc_top,bench_idle_start_ns,4730
 uoc_top,bench_lines_per_kcycle,1000
