@@ -335,7 +335,7 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - not read
      - C0 recovery
    * - ``uoc_bank`` C0
-     - f1b22eb, working tree with the hub split
+     - 6a018b8 (its working tree, the same files)
      - C0 flow to GDS with A0's pin halves, sign-off with ``--record`` (OPEN on placed cells)
      - 24.1
      - 0
@@ -346,7 +346,7 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 3,806
      - C0 recovery
    * - ``uoc_top`` C0
-     - f1b22eb, working tree with the hub split
+     - 6a018b8 (its working tree, the same files)
      - C0 flow on the C0 partitions' routed views through detailed routing; the ECO stage fails
        (routing markers at the spine's north end in its third round)
      - 24.4 (routing stage, extracted)

@@ -24,7 +24,8 @@ figures in ``runs/signoff.csv``). C0's training is the layout of the working tre
 brought the halves back, the flow as committed with the hub split), each judged by sign-off with
 ``--record``; C0's top has no layout past detailed routing, and its column gives the routed
 trial (below). The bank's counts by class (repair, scan enable, hold and clock cells) are of the
-b439680 layout and were not counted again on the layout with the halves.
+b439680 layout and were not counted again on the layout with the halves (built by the flow of
+6a018b8).
 Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
 
 .. list-table::
@@ -341,8 +342,8 @@ them holds 26,066 placed cells and 29,839 after the tree.
 Top trials on A0's bank pins, with the fill bus split at the hub
 -----------------------------------------------------------------
 
-Made on working trees of 0ecf828 (the C0 bank rebuilt with A0's pin halves, training as before),
-judged at global routing and then routed; each trial keeps the one before it unless it says
+Made on working trees of 0ecf828 (the C0 bank rebuilt with A0's pin halves, training as before;
+the last row's flow is that of 6a018b8), judged at global routing and then routed; each trial keeps the one before it unless it says
 otherwise. Placed counts are instances other than the partitions, taps and fill, from the stage's
 DEF.
 
