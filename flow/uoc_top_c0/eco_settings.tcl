@@ -12,3 +12,9 @@ set eco_hold_target 2
 set eco_clock_shift 6
 # Tries of routing a round's nets again, the nets at the markers of each try routed anew.
 set eco_route_tries 3
+# Each two-pin data net over its slew limit whose pins lie more than this many um apart gets a
+# repeater of this cell halfway along its wire before a round's repair (flow/c0/eco.tcl). Left
+# to the repair alone, the north pair's results kept 24 pins over after two rounds, and the
+# third round's buffers crowded the spine's north end until detailed routing left markers.
+set eco_split_cell BUFx8_ASAP7_75t_R
+set eco_split_length 40
