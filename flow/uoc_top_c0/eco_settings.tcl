@@ -18,3 +18,9 @@ set eco_route_tries 3
 # third round's buffers crowded the spine's north end until detailed routing left markers.
 set eco_split_cell BUFx8_ASAP7_75t_R
 set eco_split_length 40
+# Once slew and hold are repaired, the cells on the output ports' paths are sized against
+# budgets this many ps larger than the constraints' (flow/c0/eco.tcl): flat timing with the
+# partitions' registers read ops_data[21] 55.7 ps worse than the top with the partitions' views,
+# whose budgets count from another register at the mean clock arrival. What the sizing leaves
+# under the larger budgets is scan_out[0], whose path runs inside the training partition.
+set eco_output_margin 60
