@@ -75,8 +75,8 @@ def trace_module(name, modules, traced):
                     stops.append(("flop", (instance, pins), inverted))
                 elif cell in modules and pin.startswith("scan_in["):
                     stops.append(("block", (cell, instance, pins, int(pin[8:-1])), inverted))
-                elif pin == "A" and re.match(r"(BUF|INV|HB)", cell) and "Y" in pins:
-                    pending.append((net_bits(pins["Y"])[0], inverted ^ cell.startswith("INV")))
+                elif pin == "A" and re.match(r"(BUF|INV|HB|CKINVDC)", cell) and "Y" in pins:
+                    pending.append((net_bits(pins["Y"])[0], inverted ^ bool(re.match(r"(INV|CKINVDC)", cell))))
         return stops
 
     chains = []
