@@ -34,9 +34,10 @@ set partition_libraries [library_names CHECK_BLOCK_LEFS]
 # Buffers and inverters are told apart by the name that the step which placed them gives.
 # Synthesis names its own cells _N_, and the repair's remapping of gates names them remapN.
 # The B0 ECO names its repeaters eco_repeaterN, and C0's placement the buffers of its planned
-# scan enable tree scan_tree_lLEVEL_N.
+# scan enable tree scan_tree_lLEVEL_N. C0's top names its buffers that split the fill bus at the
+# hub hub_split_N (placement) and its ECO's repeaters eco_splitN, which count as repair buffers.
 set tree_names {^(clkbuf_|clock_tap_|clock_trunk_|clock_root|clock_balance|gate_balance|partition_clock|partition_delay|memory_clock|memory_delay)}
-set repair_names {^(rebuffer|load_slew|wire|max_length|input|output|eco_repeater)[0-9]+$}
+set repair_names {^((rebuffer|load_slew|wire|max_length|input|output|eco_repeater|eco_split)[0-9]+|hub_split_[0-9]+)$}
 set logic_names {^(_[0-9]+_|remap[0-9]+)$}
 set logic_masters {^(A2O1A1|O2A1O1|AND|NAND|OR|NOR|XOR|XNOR|AO|OA|MAJ|FA|HA)[0-9A-Za-z]*_ASAP7_}
 
