@@ -518,4 +518,16 @@ middle channel and the strips. The top therefore drops the plan before detailed 
 follows the global route. Its routing stage runs no electrical repair on global routes, which
 buffered every net that met the 90 ps limit narrowly (16,510 nets) and broke the routing; the
 ECO stage repairs slew on the extracted wires. The top's clock trunks take a buffer every 60 um.
-The trials and their figures are in the run record C0 recovery.
+
+The strips are 20 um high, and each cut across the north strip carries 400 to 485 nets, of
+which M4 and M6 hold about three quarters; the rest lie on M2, with about twice M4's resistance.
+The north pair's results run about 80 um east from the spine's north end to their registers, and
+on those wires the repair's own buffers went to the drivers' end, where the spine turns into the
+strip, until detailed routing ran out of tracks there. The ECO stage therefore gives each two-pin
+data net that it finds over 90 ps, with pins more than 40 um apart, one BUFx8 halfway along an L
+between its pins that keeps off the blocks, before each round's repair. Once slew and hold are
+repaired, one round sizes the cells on the output ports' paths against budgets 60 ps larger:
+the budgets count from a register at the mean clock arrival, which in flat timing with the
+partitions' registers is a bank register that shares little of the clock path with the ops
+queue's registers, and there two ops outputs read up to 55.7 ps worse than with the partitions'
+views. The trials and their figures are in the run record C0 recovery.

@@ -22,10 +22,9 @@ A0 figures are those of release 1.0 (record Closure of revision A0 for the class
 figures in ``runs/signoff.csv``). C0's training is the layout of the working tree at b439680
 (flops up to x3) and C0's bank the layout with A0's pin halves (working tree of the commit that
 brought the halves back, the flow as committed with the hub split), each judged by sign-off with
-``--record``; C0's top has no layout past detailed routing, and its column gives the routed
-trial (below). The bank's counts by class (repair, scan enable, hold and clock cells) are of the
-b439680 layout and were not counted again on the layout with the halves (built by the flow of
-6a018b8).
+``--record``; C0's top is the layout of the working tree of f2b73d9 (the flow of 0f9d68a),
+judged by sign-off with ``--record``. The counts by class are from ``make REVISION=c0
+check-cell-count`` on these layouts.
 Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
 
 .. list-table::
@@ -37,7 +36,7 @@ Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
      - training A0
      - training C0
      - top A0
-     - top C0 (trial)
+     - top C0
    * - synthesized cells
      - 19,762
      - 20,072
@@ -51,42 +50,42 @@ Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
      - 35,763
      - 33,312 (32,800)
      - 39,571
-     - 24,198 placed, 26,856 after the tree, 27,856 routed before the ECO stage (27,300)
+     - 29,032 (27,300): 24,198 placed, 26,856 after the tree, 27,856 after detailed routing
    * - repair buffers
      - 9,194
-     - 3,184
+     - 4,535
      - 8,403
      - 5,612
      - 23,811
-     - not routed
+     - 12,634
    * - scan enable tree buffers
      - (in repair)
-     - 307
+     - 303
      - (in repair)
      - 149
      - (2,076 in repair)
-     - 637
+     - 629
    * - hold and delay cells
      - 484
-     - 591
+     - 265
      - 203
      - 139
      - 1,525
-     - not routed
+     - 1,539
    * - clock buffers
      - 133
-     - 132
+     - 153
      - 143
-     - 135
+     - 136
      - 596
-     - not routed
+     - 602
    * - cell area (um2)
      - 3,814.8
      - 3,806.1
      - 4,647.7
      - 4,836.4
      - 5,520.8
-     - not routed
+     - 5,953.7
    * - wire length (um)
      - 304,072
      - 299,976
@@ -432,6 +431,65 @@ DEF.
      - the same route; ECO: 588, 59 and 24 pins over in the first rounds; round 3 left 50, 27
        and 32 markers at the spine's north end: the stage fails, and no C0 top layout exists to
        sign off
+   * - ECO on that route (these ECO trials on the working tree of ceeddf6, the last two on the
+       commits named): after the third try, the router's own mending of the markers where they
+       stand
+     - 24,198
+     - 26,856
+     - 32 markers mended, 32 left: the stage fails; not kept
+   * - ECO: the rounds' new and resized cells kept out of the spine's north end (x = 160.7 to
+       172.7 um, y = 365 to 381.1 um) by a placement blockage during their legalization
+     - 24,198
+     - 26,856
+     - every round routed clean, but the buffers moved off their nets: 68, 42, 45, 57 and 57
+       pins over after five rounds (inputs of the new buffers up to 242 ps, and the north pair
+       registers' D pins up to 139 ps): the stage fails; not kept
+   * - ECO: from round 2 on, data nets over the limit whose pins span more than 30 um routed
+       again on M4 to M7 instead of buffered
+     - 24,198
+     - 26,856
+     - 59, 38 and 18 pins over after rounds 1 to 3; round 4's route left 301, 301 and 813
+       markers: the stage fails; not kept
+   * - ECO: 20% of each slew limit kept in hand in place of 10%
+     - 24,198
+     - 26,856
+     - 3,631 cells new or resized in round 1 (2,128 with 10%); stopped there, not judged
+   * - ECO: the router tool's own repair loop on the routed top, in place of the stage's rounds
+     - 24,198
+     - 26,856
+     - after two kept rounds setup -13.1 ps, hold -60.9 ps and 678 pins at or over their limits
+       on its own extraction; not kept
+   * - ECO: each two-pin data net over its limit whose pins lie more than 40 um apart gets one
+       BUFx8 halfway along an L between its pins that keeps off the blocks, before each round's
+       repair (358 in round 1, 34 in round 2; d2747f6)
+     - 24,198
+     - 26,856
+     - 74, 7 and 0 pins over after three rounds, no markers; SS setup +27.8 ps, FF hold
+       +6.3 ps on the stage's extraction, 29,032 cells: the C0 top's first ECO stage that passes
+   * - as the last, and one round that sizes the cells on the output ports' paths against
+       budgets 60 ps larger (0f9d68a), for flat timing
+     - 24,198
+     - 26,856
+     - 9 cells resized; SS setup +30.8 ps, FF hold +6.3 ps, 29,032 cells (the flow as committed;
+       sign-off below)
+
+The north pair's results, at the routed top of the split trial: of the 960 pair registers' D
+pins, 98 read over 90 ps on the extracted wires before the ECO stage. A typical net
+(``u_steer.north_data[219]``) runs from a BUFx10 at the spine's north end (165.5, 383.9) um to
+its register 81 um east in the strip, and the router laid 47 um of it on M2 (46 ohm/um), 20 um on
+M4 and 13 um on M6: 24.1 fF of wire and 134.8 ps at the D pin. Across the north strip (18.5 um)
+each cut between x = 180 and 300 um carries 400 to 485 nets, 110 to 154 of them on M2, 123 to
+190 on M4 and 141 to 169 on M6, so about a quarter of the strip's long wires lie on M2 whatever
+the plan; the repeater halfway keeps each such run under about 45 um.
+
+Flat timing of the C0 top with every partition copy: with the ECO's slew rounds alone, func SS
+setup read -13.9 and -10.9 ps at ``ops_data[21]`` and ``ops_data[263]`` (hold +7.4 ps), where
+the top with the partitions' views read +41.8 ps at ``ops_data[21]`` and sign-off +63.1 ps: the
+budgets count from a register at the mean clock arrival, which in flat timing is a bank register
+(``u_bank0``, early arrival 491.6 ps, 9.6 ps of common path with the ops queue's registers) and
+with the views an ops queue register (50.0 ps of common path). With the output round: func SS
+setup +14.4 ps, hold +7.4 ps; FF hold +6.3 ps; shift SS and FF pass (``make REVISION=c0
+checks`` on the working tree of 0f9d68a).
 
 Measured on the placed top of the split trial, at the tree stage's database: on placement
 estimates all but 17 of 57,034 signal load pins read under 80 ps at the slow corner; on global
@@ -442,32 +500,27 @@ capacitance 13.1 fF on estimates, 43.5 fF on the global route).
 What limits what remains
 ------------------------
 
-* Bank: of the 4,220 cells over its synthesized 20,072, 1,066 are port buffers that sign-off
-  requires and 2,118 are repair buffers for the 90 ps limit on a netlist whose flops have a
-  single weak inverting output; the goal leaves 3,628. C0's own check of the memory clock lead
-  fails on this layout: the data macros' clocks lead the registers by 15 ps at SS and 3 to 5 ps
-  at FF, against the plan's 20 ps and 10 ps (the chains now step every 60 um; hung 150 ps ahead
-  of their target instead of 100 ps they came out the same, and that setting is not kept). The
-  tree stage's log gives the cause: both data macros hang from the tree's root net, 154 and
-  134 um away, over chains of three buffers (A0: two, at 100 um steps), and the C0 registers'
-  mean arrival is 10.7 ps earlier than A0's (239.5 against 250.2 ps at SS), so that at the tree
-  stage ``u_data0`` led by 8.5 ps (A0 31.9 ps). A trial on the working tree of 8563858 with a
-  buffer every 80 um (two on each data macro's chain) led by 36.5 and 37.3 ps at the tree stage,
-  but its ECO stage left eleven clock pins over the 60 ps limit, up to 83.0 ps at a chain
-  buffer's input and 80.1 ps on the root net's buffers (the 60 um chains read up to 64.6 ps in
-  the same report, which sign-off passed); it is not kept. A chain that starts nearer the pin,
-  from a tree net that arrives early enough, has not been tried.
+* Bank: of the 5,252 cells over its synthesized 20,072 (layout with A0's pin halves), 1,066 are
+  port buffers that sign-off requires and 3,469 are repair buffers for the 90 ps limit on a
+  netlist whose flops have a single weak inverting output; the goal leaves 3,628. C0's own check of the memory clock lead
+  passes on the layout with A0's pin halves (``make REVISION=c0 checks`` on the working tree of
+  0f9d68a): the six macro clocks lead the registers' mean by 49.9 to 55.7 ps at SS and 22.0 to
+  27.5 ps at FF, against the plan's 20 to 80 ps and 10 ps. (On the earlier layout with pins
+  alternating along the spine edge the data macros led by 15 ps at SS and 3 to 5 ps at FF; a
+  trial of 80 um chain steps, on the working tree of 8563858, left eleven clock pins over 60 ps
+  and is not kept.)
 * Training: the sizing that keeps its cell count under the goal raises its area over the
   plan's utilization band; no attempt met both, and the routed layout is at 59.4%.
-* Top: on A0's bank pins, with the fill bus split at the hub and the layer plan dropped before
-  detailed routing, the C0 top now passes global routing (8 gcell edges one track short, all at
-  block edges) and detailed routing (0 violations) at 27,856 cells, against the goal of 27,300
-  and A0's 39,571. What stops it is the ECO stage: the repair of slew on the extracted wires
-  leaves the north pair registers' D pins over 90 ps, and the rounds that buffer them leave
-  routing markers at the spine's north end, where the spine's wires turn into the north strip.
-  The repair on global routes, which would have buffered these nets before detailed routing,
-  buffered 16,510 nets that met the limit narrowly and broke the routing (table above). Not yet
-  tried: a plan of the north pair's response wires (gate in the spine to register in the strip)
-  as the fill bus's, with their buffers placed before global placement, and room kept at the
-  spine's north end. Until then no C0 top layout exists, its own checks (flat timing, scan shift
-  through the top, idle power) have not run for C0, and C0 is not signed off.
+* Top: on A0's bank pins, with the fill bus split at the hub, the layer plan dropped before
+  detailed routing, a repeater halfway along each long two-pin net that the ECO finds over
+  90 ps, and one ECO round for the output paths, the C0 top is routed, passes its ECO stage and
+  has 29,032 cells without taps, fill and blocks (12,634 repair buffers, 1,539 hold and delay
+  cells), against the goal of 27,300 and A0's 39,571. Of the 15,414 over its synthesized 13,626
+  cells that layout adds, 12,634 are repair buffers; 1,176 come from the ECO stage (27,856 after
+  detailed routing), which repairs the 90 ps limit on wires that the strips and the spine carry
+  partly on M2. The goal is missed by 1,732 cells after three attempts that each reached
+  further: placement without its kept buffers (25,822 placed, global route 2,625 edges short),
+  the banks' pins alternating along their spine edges (short along the whole spine), and the
+  split fill bus with planned repeaters (29,032 routed). What a fourth attempt would have to
+  remove is the placement's and the ECO's buffering of the strips' long wires, which needs
+  more horizontal tracks than the 20 um strips hold on M4 and M6 (the outline stays).
