@@ -677,21 +677,23 @@ where the B0 partitions' views load its tree.
 Stepping C0
 -----------
 
-C0 is not released: its partitions are built and judged, and its top is routed but its ECO stage
-does not close yet (record C0 recovery). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
+C0 is not released: every level is built to GDS and judged, and each misses its placed-cell goal
+(record C0 recovery). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
 their order, and the bank's pins too (plan, Stepping C0), so the bank pin table above holds
 for C0 as well. C0 times every level against
 10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register latencies
 written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock pin) are
 260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 197.5, 142.9 and 111.5 ps for
 training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.31 mW for C0
-training; IR drop and the top's figures wait for a C0 top that closes its ECO stage.
+training. The C0 top's mean register latency is 515.3, 370.3 and 287.3 ps at SS, TT and FF; its
+sign-off power and IR drop have not been judged yet (the run's power and ir checks stopped for
+want of the partitions' reports).
 
 Hand-off
 --------
 
 ``make handoff`` writes the steppings under ``build/handoff``, in ``a0/LEVEL``, ``b0/LEVEL`` and
-``c0/LEVEL`` for each level (C0 once its top is built): the GDS, the LEF abstract, Liberty at SS, TT and FF, the Verilog
+``c0/LEVEL`` for each level: the GDS, the LEF abstract, Liberty at SS, TT and FF, the Verilog
 netlist, the parasitics (SPEF) of each corner, the constraints of each mode (``func`` and
 ``shift``; for B0 the patched ones) and the mean register latency of each corner.
 ``b0/eco`` holds the B0 ECO's stage script, its settings by level, the constraint patches and

@@ -357,3 +357,15 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 27,856 (before the ECO, without taps and fill)
      - not read
      - C0 recovery
+   * - ``uoc_top`` C0
+     - f2b73d9 (its working tree; the flow of 0f9d68a)
+     - C0 flow to GDS on the C0 partitions' routed views; sign-off with ``--record`` (FAIL on
+       placed cells; power, ir and levels stopped for want of the partitions' reports)
+     - 25.2
+     - 0
+     - 4.6 (FF, on 10 ps)
+     - 8 gcell edges, one track at block edges
+     - 0
+     - 29,032
+     - 5,954
+     - C0 recovery

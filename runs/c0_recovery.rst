@@ -92,32 +92,48 @@ Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
      - 238,783
      - 237,320
      - 829,049
-     - not routed
+     - 847,241
    * - sign-off power, TT, workload (mW)
      - 33.19
      - 34.02
      - 5.13
      - 5.31
      - 153.92
-     - not routed
+     - not read (see below)
    * - setup slack SS / hold slack FF (ps)
      - +119.2 / +13.2 (5 ps)
      - +24.1 / +6.1 (10 ps)
      - +39.8 / +10.1 (5 ps)
      - +40.7 / +5.2 (10 ps)
      - +59.7 / +12.8 (5 ps)
-     - not routed
+     - +25.2 / +4.6 (10 ps)
    * - sign-off
      - PASS
      - OPEN: goals (placed_cells, pending)
      - PASS
      - OPEN: goals (placed_cells, pending)
      - PASS
-     - no layout: the ECO stage fails
+     - FAIL: goals (placed_cells, pending); power, ir and levels stopped for want of the C0
+       partitions' sign-off reports in the run's build (below)
 
 A0 and B0 rebuilt in the same working tree to the six final DEFs of release 1.0, byte for byte
 (checksums against a build of a clone of 12c19f4: bank 3d1b5421, bank B0 24fe3c87, training
 64514382, training B0 0f428511, top d0c07818, top B0 8b92e416).
+
+The C0 top's sign-off run with ``--record`` on the working tree of f2b73d9 (build of the flow of
+0f9d68a, on C0 partitions whose final DEFs equal those of the clean build of ceeddf6 by
+checksum; the tree stood outside the project's parent, so lock was not applicable) ended
+``SIGNOFF FAIL uoc_top_c0 (not signed off): 25 passed; failed: power, ir, levels, goals``.
+Setup +25.2 ps at SS, hold +4.6 ps at FF on 10 ps, cell area 5,953.7 um2, wire length
+847,241 um; drc, lvs, electrical (90 ps), slack, clocks, sdc, placement, routing, equiv, rtl,
+bench, mutants and the rest passed. goals fails on ``placed_cells`` alone (29,032 against
+27,300, ``signoff/pending``). power, ir and levels ended in errors, not verdicts: each reads the
+C0 partitions' sign-off reports from the run's build folder, which held the bank's and not
+training's. An earlier run on the layout before the output round was stopped by the
+out-of-memory killer beside ``make signoff``'s top runs. Own checks, ``make REVISION=c0 checks``
+on the same build: 1 of 10 failed, training's utilization (59.4%, band 56 +- 2%); flat timing
+func SS setup +14.4 ps, hold +7.4 ps, FF hold +6.3 ps; scan shift through every chain of all
+three levels; idle power 7.7% of full load; the bank's memory clock lead met.
 
 Partitions: what each measure gained
 ------------------------------------
