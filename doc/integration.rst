@@ -686,8 +686,8 @@ written beside the C0 partitions' views (every eighth flop, 20 ps edge at the cl
 260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 197.5, 142.9 and 111.5 ps for
 training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.31 mW for C0
 training. The C0 top's mean register latency is 515.3, 370.3 and 287.3 ps at SS, TT and FF; its
-sign-off power and IR drop have not been judged yet (the run's power and ir checks stopped for
-want of the partitions' reports).
+sign-off power at TT on the workload is 157.93 mW with its partitions, and its worst rail drops
+1.11% (7.79 mV).
 
 Hand-off
 --------

@@ -99,7 +99,7 @@ Repair buffers include the port buffers (bank 1,066, training 346, top 1,162).
      - 5.13
      - 5.31
      - 153.92
-     - not read (see below)
+     - 157.93
    * - setup slack SS / hold slack FF (ps)
      - +119.2 / +13.2 (5 ps)
      - +24.1 / +6.1 (10 ps)
@@ -129,7 +129,10 @@ Setup +25.2 ps at SS, hold +4.6 ps at FF on 10 ps, cell area 5,953.7 um2, wire l
 bench, mutants and the rest passed. goals fails on ``placed_cells`` alone (29,032 against
 27,300, ``signoff/pending``). power, ir and levels ended in errors, not verdicts: each reads the
 C0 partitions' sign-off reports from the run's build folder, which held the bank's and not
-training's. An earlier run on the layout before the output round was stopped by the
+training's. In a second run, ``--only power,ir,levels,goals``, with both C0 partitions' reports from the clean build of ceeddf6 (identical layouts by checksum): power PASS, 157.93 mW at TT on the
+workload; ir PASS, worst rail 1.11% (7.79 mV); levels OPEN, since both partitions' reports say
+OPEN on their goals; goals cannot be judged by a partial run (its figures come from the other
+checks). An earlier run on the layout before the output round was stopped by the
 out-of-memory killer beside ``make signoff``'s top runs. Own checks, ``make REVISION=c0 checks``
 on the same build: 1 of 10 failed, training's utilization (59.4%, band 56 +- 2%); flat timing
 func SS setup +14.4 ps, hold +7.4 ps, FF hold +6.3 ps; scan shift through every chain of all
