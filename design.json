@@ -54,7 +54,8 @@
       "+test=overflow",
       "+test=hazards",
       "+test=short_lines",
-      "+test=confidence"
+      "+test=confidence",
+      "+test=hot_lines"
     ]
   },
   "spec": "doc/plan.rst",

@@ -206,6 +206,7 @@ module uoc_tb;
 
   response_t   probe_result [4096];
   bit          probe_done [4096];
+  longint      probe_edge [4096];
   int          probe_count;
 
 
@@ -220,6 +221,12 @@ module uoc_tb;
   // An entry is applied in a few cycles once its bank is free, so a full buffer has drained and
   // returned its credits well within this.
   localparam int DRAIN_CYCLES = 8 * WRITE_BUFFER_DEPTH;
+
+  // A closed line entry's update is seen by every lookup accepted this many edges after the
+  // edge at which the entry closed, unless it is dropped (Interface, Training).
+  localparam longint UPDATE_SEEN_CYCLES = 35;
+  localparam int LINE_AGE = uoc_pkg::LINE_AGE_LIMIT;
+  localparam int LONE_SPACING = ((LINE_AGE + int'(UPDATE_SEEN_CYCLES)) / 2) * 2 + 5;
 
   bench_random rng;
 
@@ -392,6 +399,9 @@ module uoc_tb;
     entry.mask = '1;
     entry.accept_edge = at_edge;
     entry.probe = lookup_probe;
+    if (lookup_probe >= 0) begin
+      probe_edge[lookup_probe] = at_edge;
+    end
     entry.seen = 0;
     entry.late_reported = 0;
     entry.first_observed = '0;
@@ -2206,6 +2216,213 @@ module uoc_tb;
   endtask
 
   // the confidence rule, masking and training enable
+
+  // Training within the update bound while records keep coming. Record n of a line trains slot
+  // n % 6 and predictor (n / 6) % 3 with a correct outcome, so that no confidence reaches 7 and
+  // the sum of the line's 18 confidences counts the records applied to it. A lookup accepted at
+  // edge L must count every record whose entry closed at L - UPDATE_SEEN_CYCLES or earlier, and
+  // no record sampled after L.
+  typedef struct {
+    logic [47:0] addr;
+    int          set;
+    int          way;
+    int          records;
+    longint      close_edge[$];
+    longint      record_edge[$];
+    int          probes[$];
+  } hot_line_t;
+
+  function automatic logic [15:0] hot_record(ref hot_line_t line);
+    int number;
+    number = line.records;
+    line.records++;
+    return record_bits(line.set, line.way, number % 6, (number / 6) % 3, 1);
+  endfunction
+
+  function automatic int applied_records(int id);
+    int sum;
+    sum = 0;
+    for (int slot = 0; slot < 6; slot++) begin
+      for (int predictor = 0; predictor < 3; predictor++) begin
+        sum += probe_confidence(id, slot, predictor);
+      end
+    end
+    return sum;
+  endfunction
+
+  task automatic check_hot_line(ref hot_line_t line, input string what, inout longint worst);
+    int applied;
+    int due;
+    int sampled;
+    longint at;
+    foreach (line.probes[index]) begin
+      int id;
+      id = line.probes[index];
+      if (!probe_done[id]) begin
+        fail($sformatf("%s: lookup %0d of %h was not answered", what, index, line.addr));
+        continue;
+      end
+      if (probe_result[id].hit !== 1'b1) begin
+        fail($sformatf("%s: lookup of %h missed", what, line.addr));
+        continue;
+      end
+      at = probe_edge[id];
+      applied = applied_records(id);
+      due = 0;
+      sampled = 0;
+      foreach (line.close_edge[n]) begin
+        if (line.close_edge[n] + UPDATE_SEEN_CYCLES <= at) begin
+          due++;
+        end
+        if (line.record_edge[n] <= at) begin
+          sampled++;
+        end
+      end
+      if (applied < line.records && at - line.close_edge[applied] + 1 > worst) begin
+        worst = at - line.close_edge[applied] + 1;
+      end
+      if (applied < due || applied > sampled) begin
+        fail($sformatf("%s: lookup of %h at edge %0d counts %0d records, expected %0d to %0d",
+                       what, line.addr, at, applied, due, sampled));
+      end
+    end
+  endtask
+
+  task automatic hot_line_fill(ref hot_line_t line, input int set, input int tag);
+    line.addr = line_addr(set, tag);
+    line.records = 0;
+    line.close_edge.delete();
+    line.record_edge.delete();
+    line.probes.delete();
+    fill_line(line.addr, 6, random_ops());
+  endtask
+
+  // Two lines of different banks, one record a cycle in turn: each record's entry closes at the
+  // next edge, when the other line is named. Then one line with a record every fifth cycle, whose
+  // entry closes by age each time. Both lines are looked up every third cycle throughout.
+  task automatic test_hot_lines();
+    hot_line_t first;
+    hot_line_t second;
+    longint start;
+    longint worst;
+    int set;
+    int way;
+    logic [127:0] records;
+    logic [7:0] lanes;
+
+    worst = 0;
+    hot_line_fill(first, 4 * random_below(64) + 3, 2000 + random_below(1000));
+    hot_line_fill(second, 4 * random_below(64), 3000 + random_below(1000));
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    void'(where(second.addr, second.set, second.way));
+
+    // the records go out one an edge, each at the edge after its push
+    start = edge_index + 1;
+    for (int cycle = 0; cycle < 200 + UPDATE_SEEN_CYCLES + 8; cycle++) begin
+      if (cycle < 200) begin
+        if (cycle % 2 == 0) begin
+          retire_one(hot_record(first));
+          first.record_edge.push_back(edge_index + 1);
+          first.close_edge.push_back(edge_index + 2);
+        end
+        else begin
+          retire_one(hot_record(second));
+          second.record_edge.push_back(edge_index + 1);
+          // the last record's entry closes by age
+          second.close_edge.push_back(edge_index + (cycle == 199 ? 1 + LINE_AGE : 2));
+        end
+      end
+      if (cycle % 3 == 0) begin
+        if (cycle % 6 == 0) begin
+          first.probes.push_back(probe(first.addr));
+        end
+        else begin
+          second.probes.push_back(probe(second.addr));
+        end
+      end
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "two lines in turn", worst);
+    check_hot_line(second, "two lines in turn", worst);
+
+    // one line, a record every fifth cycle
+    hot_line_fill(first, 4 * random_below(64) + 1, 4000 + random_below(1000));
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    for (int cycle = 0; cycle < 200 + UPDATE_SEEN_CYCLES + 8; cycle++) begin
+      if (cycle < 200 && cycle % 5 == 0) begin
+        retire_one(hot_record(first));
+        first.record_edge.push_back(edge_index + 1);
+        first.close_edge.push_back(edge_index + 1 + LINE_AGE);
+      end
+      if (cycle % 3 == 0) begin
+        first.probes.push_back(probe(first.addr));
+      end
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "one line every fifth cycle", worst);
+    $display("FIGURE hot_line_loops_seen_cycles %0d", worst);
+    worst = 0;
+
+    // One record at a time, at either parity of the lanes' edges (an odd spacing), looked up at
+    // every edge: the time from close to lookup with no other entry waiting.
+    hot_line_fill(first, 4 * random_below(64) + 1, 6000 + random_below(1000));
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    for (int cycle = 0; cycle < 4 * LONE_SPACING; cycle++) begin
+      if (cycle % LONE_SPACING == 0) begin
+        retire_one(hot_record(first));
+        first.record_edge.push_back(edge_index + 1);
+        first.close_edge.push_back(edge_index + 1 + LINE_AGE);
+      end
+      first.probes.push_back(probe(first.addr));
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "one record at a time", worst);
+    $display("FIGURE hot_line_alone_seen_cycles %0d", worst);
+    worst = 0;
+
+    // The longest wait: sixteen lines of bank 2, which has sent nothing yet, take the sixteen
+    // entries in record order and close within three edges, and the last of them is sent last.
+    // It is looked up at every edge.
+    for (int line = 0; line < 15; line++) begin
+      fill_line(line_addr(4 * line + 2, 5000 + line), 6, random_ops());
+    end
+    hot_line_fill(first, 4 * 15 + 2, 5015);
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    lanes = '0;
+    records = '0;
+    for (int line = 0; line < 15; line++) begin
+      void'(where(line_addr(4 * line + 2, 5000 + line), set, way));
+      records[16*(line % 8) +: 16] = record_bits(set, way, 0, 0, 1);
+      lanes[line % 8] = 1'b1;
+      if (line == 7) begin
+        retire(lanes, records, 8'hff);
+        lanes = '0;
+        records = '0;
+      end
+    end
+    records[16*7 +: 16] = hot_record(first);
+    lanes[7] = 1'b1;
+    retire(lanes, records, 8'hff);
+    first.record_edge.push_back(edge_index + 2);
+    // a record of another line closes it at the next edge
+    retire_one(hot_record(second));
+    first.close_edge.push_back(edge_index + 3);
+    for (int cycle = 0; cycle < UPDATE_SEEN_CYCLES + 8; cycle++) begin
+      first.probes.push_back(probe(first.addr));
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "sixteen lines of one bank", worst);
+    $display("FIGURE hot_line_queued_seen_cycles %0d", worst);
+  endtask
+
   task automatic test_confidence();
     logic [47:0] lines[4];
     logic [47:0] rank_lines[32];
@@ -2629,6 +2846,7 @@ module uoc_tb;
       "hazards":     test_hazards();
       "short_lines": test_short_lines();
       "confidence":  test_confidence();
+      "hot_lines":   test_hot_lines();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
