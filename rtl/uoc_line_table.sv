@@ -77,17 +77,21 @@ module uoc_line_table
 
   // send choice
   // Each bank's next closed entry is picked one edge ahead, in round-robin order, and leaves at
-  // the next edge unless a merge became pending on it in between. Placement then sees only
-  // registered send bits.
+  // the next edge. An entry may be picked while a merge is pending on it, since the merge writes
+  // its delta at the edge of the pick, and no record merges into an entry at the edge that picks
+  // it, so a picked entry always leaves.
   logic [BANKS-1:0][ENTRIES-1:0] candidate;
   logic [BANKS-1:0][ENTRIES-1:0] grant;
+  logic [ENTRIES-1:0]            granted;
   logic [ENTRIES-1:0]            picked;
   logic [ENTRIES-1:0]            sending;
 
   always_comb begin
     picked = '0;
+    granted = '0;
     for (int b = 0; b < BANKS; b++) begin
       picked = picked | pick_q[b];
+      granted = granted | grant[b];
     end
     sending = picked & ~pending;
   end
@@ -97,7 +101,7 @@ module uoc_line_table
     logic [ENTRIES-1:0] pool;
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        candidate[b][i] = pick_enable[b] && entry_valid[i] && !entry_open[i] && !pending[i]
+        candidate[b][i] = pick_enable[b] && entry_valid[i] && !entry_open[i]
             && !picked[i] && entry_key[i][3:2] == 2'(b);
       end
       upper = candidate[b] & ({ENTRIES{1'b1}} << pointer[b]);
@@ -139,9 +143,9 @@ module uoc_line_table
   end
 
   // stage 2: match by line
-  // An entry that leaves at this edge takes no more records, so a leader of its line allocates
-  // a new entry instead. A line therefore has at most one entry, and its updates leave in
-  // program order.
+  // An entry that is picked at this edge or leaves at it takes no more records, so a leader of
+  // its line allocates a new entry instead. A line therefore has at most one entry that is not
+  // leaving, and its updates leave in program order.
   logic [LANES-1:0][ENTRIES-1:0] hit;
   logic [LANES-1:0]              allocating;
 
@@ -150,7 +154,7 @@ module uoc_line_table
     for (int k = 0; k < LANES; k++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         same = pending[i] ? |(select_q[i] & lead_equal_q[k]) : entry_equal_q[k][i];
-        hit[k][i] = lead_valid[k] && entry_valid[i] && !sending[i] && same;
+        hit[k][i] = lead_valid[k] && entry_valid[i] && !sending[i] && !granted[i] && same;
       end
       allocating[k] = lead_valid[k] && hit[k] == '0;
     end
@@ -241,8 +245,9 @@ module uoc_line_table
   end
 
   // open entry and age
-  // Only the line of the newest record is open. It closes when a later record names another
-  // line, or after LINE_AGE_LIMIT cycles with no record at all.
+  // Only the line of the newest record is open, and only if its entry was open or is new: a
+  // record that merges into a closed entry leaves it closed. An entry closes when a later record
+  // names another line, or after LINE_AGE_LIMIT cycles with no record at all.
   logic any_lead;
   logic expire;
 
@@ -259,7 +264,7 @@ module uoc_line_table
       entry_valid <= (entry_valid & ~sending) | taken;
       select_q <= select;
       if (any_lead) begin
-        entry_open <= newest_entry;
+        entry_open <= newest_entry & (entry_open | taken);
         age <= '0;
       end else if (expire) begin
         entry_open <= '0;
