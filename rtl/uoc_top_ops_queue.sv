@@ -72,10 +72,12 @@ module uoc_top_ops_queue
   localparam int HEAD_SLICES = 4;
   localparam int HEAD_SLICE_BITS = (WIDTH + HEAD_SLICES - 1) / HEAD_SLICES;
 
+  // Each slice's process writes a register of its own, and head is assembled from them.
   for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : g_head
     localparam int LOW = slice * HEAD_SLICE_BITS;
     localparam int HIGH = (LOW + HEAD_SLICE_BITS < WIDTH ? LOW + HEAD_SLICE_BITS : WIDTH) - 1;
     logic head_clk;
+    logic [HIGH:LOW] head_slice;
 
     uoc_clock_gate u_head_gate (
       .clk(clk),
@@ -87,12 +89,14 @@ module uoc_top_ops_queue
     always_ff @(posedge head_clk) begin
       for (int bit_index = LOW; bit_index <= HIGH; bit_index++) begin
         if (!rst_n && bit_index >= WIDTH - CONTROL_BITS) begin
-          head[bit_index] <= 1'b0;
+          head_slice[bit_index] <= 1'b0;
         end else begin
-          head[bit_index] <= head_next[bit_index];
+          head_slice[bit_index] <= head_next[bit_index];
         end
       end
     end
+
+    assign head[HIGH:LOW] = head_slice;
   end
 
   // ring
