@@ -306,7 +306,7 @@ TEST_STEPS := \
   "$(MAKE) LEVEL=uoc_top_c0 check_floorplan" \
   "sh tests/cases/floorplan/run_cases.sh" \
   "$(MAKE) flow_faults" \
-  "$(MAKE) check-clock-gate check-reset"
+  "$(MAKE) check-clock-gate check-reset check-b0-limits"
 
 test:
 	@passed=0; failed=0; \

@@ -33,6 +33,10 @@ CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)$(RE
 # Every check runs even after a failure, so that one run shows all that fails.
 CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-estimates \
   check-flat-timing check-scan check-idle-power check-memory-clocks
+# B0 also holds its patched constraints to its limits.
+ifeq ($(REVISION),b0)
+CHECKS += check-b0-limits
+endif
 checks:
 	@failed=0; \
 	for check in $(CHECKS); do \
@@ -308,14 +312,20 @@ report-clock-gates:
 	  sed -n '/mean clock arrival of all/,$$p' $(CHECK_DIR)/clock_gates_$$corner.log; \
 	done
 
-# B0 limits in the patched constraints, which sign-off reads as given
+# B0 limits in the patched constraints, which sign-off reads as given: each A0 file that has a
+# B0 patch in eco/ is patched as the B0 build patches it, and each result is checked.
+B0_PATCHES := $(sort $(wildcard eco/*.sdc.patch))
 .PHONY: check-b0-limits check-cases-b0-limits
 check-b0-limits:
-	@mkdir -p $(CHECK_DIR)/b0_sdc
-	@for sdc in constraints/*.sdc; do \
-	  patch -s -o - $$sdc eco/$$(basename $$sdc).patch > $(CHECK_DIR)/b0_sdc/$$(basename $$sdc) || exit 1; \
+	@[ -n "$(B0_PATCHES)" ] || { echo "FAIL b0_limits no B0 constraint patch in eco/"; exit 1; }
+	@rm -rf $(CHECK_DIR)/b0_sdc; mkdir -p $(CHECK_DIR)/b0_sdc $(CHECK_DIR)/logs
+	@for patch in $(B0_PATCHES); do \
+	  sdc=$$(basename $$patch .patch); \
+	  patch -s -o - constraints/$$sdc $$patch > $(CHECK_DIR)/b0_sdc/$$sdc \
+	    || { echo "FAIL b0_limits $$patch does not apply to constraints/$$sdc"; exit 1; }; \
 	done
-	@$(CHECK_RUN) b0_limits $(CHECK_DIR)/logs/b0_limits.log scripts/check_b0_limits.sh $(CHECK_DIR)/b0_sdc/*.sdc
+	@$(CHECK_RUN) b0_limits $(CHECK_DIR)/logs/b0_limits.log scripts/check_b0_limits.sh \
+	  $(addprefix $(CHECK_DIR)/b0_sdc/,$(notdir $(B0_PATCHES:.patch=)))
 
 # An A0 constraint file, copied unpatched, must fail.
 check-cases-b0-limits:
