@@ -12,7 +12,7 @@ set_max_transition -clock_path 60 [get_clocks scan_clk]
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
-# The memories have a typical view only, so their own delays get 10% either way on top.
+# The memories have a typical view only: their own delays get 10%, early and late, in place of the 5% on-chip variation.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 

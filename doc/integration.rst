@@ -611,8 +611,8 @@ no asynchronous reset, it acts only with the clock running and ``scan_en`` low. 
 them from a copy registered once. That copy drives every partition's ``rst_n`` pin, and the
 partitions register it once more at their inputs, so the partition pins carry the 450 ps budget
 of a top register output. If *R* is the first edge at which the top samples ``rst_n`` high
-again, the first transfer can be taken at edge *R*\ +3. Retirement records sampled while the
-reset is asserted and at the two edges after it are ignored.
+again, the first transfer can be taken at edge *R*\ +3. Retirement records sampled while
+reset is asserted and at edges *R* and *R*\ +1 are ignored and not counted.
 
 A reset invalidates every line and keeps the memory contents, which are then unreachable. From
 an unknown state, the four-state reset check held ``rst_n`` low for 8 cycles and found no
@@ -623,7 +623,7 @@ Memory estimates
 ----------------
 
 The four memory types have a typical view only (0.70 V, 25 C). Every corner times them with that
-view and a 10% derate, early and late, on the memories' own delays, on top of the 5% on-chip
+view and a 10% derate, early and late, on the memories' own delays, in place of the 5% on-chip
 variation. The following figures therefore rest on that view and are estimates:
 
 * every path of the bank that starts or ends at a memory, at SS and FF, in the bank's timing

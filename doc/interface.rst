@@ -237,7 +237,8 @@ taken and have no effect. There is no read path.
      - ``CTRL``
      - ``[0]`` cache enable
      - 1
-     - when 0, lookups miss and line fills are discarded
+     - when 0, lookups miss and line fills are discarded; held lines stay valid and keep
+       training, and hit again once the bit is 1
    * -
      -
      - ``[1]`` training enable
@@ -248,6 +249,11 @@ taken and have no effect. There is no read path.
      - ``[4:2]`` hint enables
      - 111
      - bit 2 zero idiom, bit 3 move elimination, bit 4 load address; a disabled confidence reads 0
+   * -
+     -
+     - ``[31:5]``
+     - unused
+     - ignored
    * - 1
      - ``FLUSH``
      - any
@@ -293,8 +299,8 @@ every fill, flush and configuration write that was accepted before it. Every upd
 the bank before the lookup's tag read is included, whether it has been written to the hint
 memories or is still buffered. A miss returns ``ops_hit`` = 0 and zeros in every other field.
 
-``ops_valid`` rises after edge 6 of the lookup, when ``ops_ready`` was high for the responses
-ahead of it. The ops queue holds nine responses, and ``lookup_ready`` is low when no queue entry
+``ops_valid`` rises after edge 6 of the lookup, or after the edge at which the response ahead of
+it is taken if that is later. The ops queue holds nine responses, and ``lookup_ready`` is low when no queue entry
 is free for a new lookup. With ``ops_ready`` held high and the fill port idle, one lookup is taken
 every cycle.
 
@@ -323,8 +329,10 @@ Training
 The training partition samples the eight record lanes at every edge. Valid records with a used
 slot and predictor are merged by line (set and way) into a line table of 16 entries. A line's
 entry is closed when a later record names another line, or when no record has named it for four
-cycles. A closed entry is sent as one update to its bank when that bank's lane is free and a credit
-is held. A closed entry that finds no credit is dropped. A record that finds no free table entry
+cycles. A record of a line whose entry is closed and not yet sent merges into it, and the entry
+stays closed. A closed entry is sent as one update to its bank when that bank's lane is free and
+a credit is held. A closed entry that finds no credit is dropped. An update is seen by lookups at
+most 35 cycles after its entry closes, unless it is dropped. A record that finds no free table entry
 and no entry of its line is dropped. Each dropped record and each dropped update adds one to
 ``perf_drop_count``. While training is disabled, records are ignored and not counted.
 
@@ -346,8 +354,9 @@ Orders and outcomes where requests meet
      - the update is cancelled and the new line keeps its initial hints
    * - update reaching the bank after a fill of its set and way
      - the update trains the new line
-   * - record retired within the training latency of a fill of its set and way
-     - either of the two outcomes above; the order is free
+   * - record sampled before a fill of its set and way is accepted
+     - either of the two outcomes above; a record sampled at the fill's edge 0 or later trains the
+       new line
    * - two fills to one line
      - the later one rewrites the way that the earlier one took
    * - configuration write with lookups in flight
@@ -381,7 +390,7 @@ rest. No port accepts a transfer while the logic behind it is in reset. If *R* i
 which ``rst_n`` is sampled high again, both ready signals stay low through edge *R*\ +2 and can be
 high from the cycle after it, so the first transfer can be taken at edge *R*\ +3. ``ops_valid`` is
 low from the first edge of the reset until a new lookup is answered. Records sampled while reset
-is asserted, and at the two edges after it, are ignored and not counted.
+is asserted and at edges *R* and *R*\ +1 are ignored and not counted.
 
 Partition ports
 ---------------

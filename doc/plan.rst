@@ -186,7 +186,9 @@ retirement pauses.
 
 Closed entries wait for their bank's turn on an update lane. There are two lanes, one for each
 bank pair, and the two banks of a pair take alternate edges, so each bank can receive one update
-in two cycles. That matches the write buffer, which applies at most one entry in three cycles.
+in two cycles. That is more than the write buffer applies, at most one entry in three cycles, so a
+sustained stream of new lines into one bank fills its buffer, and updates that then find no credit
+are dropped and counted.
 Eight records can name eight lines in one cycle, so one cycle can close up to eight entries, and
 the send stage needs another cycle to drain the first of them. Sixteen entries hold two such cycles
 with one aging line beside them. A closed entry that finds no credit is dropped, and so is a
