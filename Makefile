@@ -105,7 +105,7 @@ $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
 
 # The routing markers that the router leaves are cleared on the routed database.
 $(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS) $(STAMP_EXTRA))
+	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/common/eco_split.tcl flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS) $(STAMP_EXTRA))
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs

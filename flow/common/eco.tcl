@@ -5,6 +5,7 @@ if {[file exists $env(FLOW_DIR)/$env(LEVEL)/eco_settings.tcl]} {
   source $env(FLOW_DIR)/$env(LEVEL)/eco_settings.tcl
 }
 source $env(FLOW_DIR)/common/checks.tcl
+source $env(FLOW_DIR)/common/eco_split.tcl
 set block [ord::get_db_block]
 set report_dir $env(LEVEL_DIR)/reports
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -219,9 +220,47 @@ proc hold_repair {} {
   }
 }
 
+# A level that sets eco_detour_ratio routes again from scratch each data net over its slew limit
+# whose routed wire is longer than eco_detour_length um and than eco_detour_ratio times the half
+# perimeter of its pins: at the top, on the layout with the repaired training partition, a net of
+# pins 14 um apart on the spine came out of a round's routing with 304 um of wire and 211 ps at
+# its load, which the repair, judging by the pins' places, left as it was. Returns those nets.
+proc detour_nets {} {
+  global block eco_detour_ratio eco_detour_length
+  set dbu [$block getDbUnitsPerMicron]
+  set found {}
+  foreach {name is_clock} [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$is_clock || $pin eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getName] in $found} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set length [$wire getLength]
+    if {$length > $eco_detour_length * $dbu && $length > $eco_detour_ratio * ([$box dx] + [$box dy])} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
 proc repair_round {nets_name} {
   global block eco_slew_margin env
   upvar $nets_name nets
+  set detours {}
+  if {[info exists ::eco_detour_ratio]} {
+    set detours [detour_nets]
+    foreach name $detours {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+    puts "eco: [llength $detours] nets over their slew limit with a detour, to be routed again"
+  }
   lassign [scan_enable_tree $block] tree_nets tree_insts
   foreach object [concat $tree_nets $tree_insts] {
     $object setDoNotTouch 0
@@ -237,6 +276,13 @@ proc repair_round {nets_name} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] $inst_nets]
   }
   global_route -start_incremental
+  # A level that sets eco_split_cell gives each two-pin data net over its slew limit whose pins
+  # lie more than eco_split_length um apart one repeater halfway along its wire, off the blocks:
+  # at the top a buffer that the first round's repair put between the partitions was left with
+  # 204 ps at its input, which the repair's later rounds did not change.
+  if {[info exists ::eco_split_cell]} {
+    puts "eco: [split_violating_nets $block] long two-pin nets given a repeater halfway"
+  }
   repair_design -slew_margin $eco_slew_margin
   puts "eco: [upsize_clock_drivers] clock drivers upsized"
   # Hold is repaired too, on the extracted wires and with the functional constraints, since
@@ -281,12 +327,25 @@ proc repair_round {nets_name} {
       }
     }
   }
+  # The repairs also take the wires off nets of cells that they size and then give back their
+  # size, which no list above holds: a round that changed no cell left 329 nets of the top open.
+  # Every signal net left without a wire is routed again.
+  set listed [dict create]
+  foreach name $nets {
+    dict set listed $name 1
+  }
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $listed [$net getName]]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets [$net getName]
+    }
+  }
   lassign [scan_enable_tree $block] tree_nets tree_insts
   foreach object [concat $tree_nets $tree_insts] {
     $object setDoNotTouch 1
   }
   puts "eco: [llength $moved] cells new or resized, $gone taken out, [llength $nets] nets to route again"
-  return [llength $moved]
+  return [expr {[llength $moved] + [llength $detours]}]
 }
 
 # The markers' nets go first, since the extraction refuses a layout with shorts.
@@ -311,6 +370,10 @@ if {[info exists eco_slew_margin]} {
   while {($over > 0 || $hold < $eco_hold_target) && $round < $eco_rounds} {
     incr round
     if {[repair_round nets] == 0} {
+      if {[llength $nets]} {
+        route_again $nets $round
+        set nets {}
+      }
       puts "eco: round $round changed no cell"
       break
     }
