@@ -369,3 +369,69 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 29,032
      - 5,954
      - C0 recovery
+   * - ``uoc_train``
+     - 800e13c
+     - repaired RTL to GDS; sign-off PASS (27)
+     - 19.2
+     - 0
+     - 15.5
+     - not read
+     - 0
+     - 36,678
+     - 4,700
+     - RTL repair
+   * - ``uoc_train`` B0
+     - 800e13c
+     - ECO on the repaired A0; sign-off PASS (28)
+     - 19.3
+     - 0
+     - 10.5 (on 10 ps)
+     - not read
+     - 0
+     - 36,696
+     - 4,701
+     - RTL repair
+   * - ``uoc_train`` C0
+     - 800e13c
+     - repaired RTL to GDS; sign-off FAIL on placed cells alone
+     - 22.4
+     - 0
+     - 7.1 (on 10 ps)
+     - not read
+     - 0
+     - 33,846
+     - 4,875
+     - RTL repair
+   * - ``uoc_top``
+     - 800e13c
+     - repaired RTL to GDS; sign-off PASS (29)
+     - 12.4
+     - 0
+     - 12.5
+     - 8 gcell edges, one track at block edges
+     - 0
+     - 39,390
+     - 5,437
+     - RTL repair
+   * - ``uoc_top`` B0
+     - 800e13c
+     - ECO on the repaired A0; fails, 1,961 routing markers in its second round
+     - not read
+     - not read
+     - not read
+     - not read
+     - 1,961
+     - not read
+     - not read
+     - RTL repair
+   * - ``uoc_top`` C0
+     - 800e13c
+     - repaired RTL through the tree stage; global route fails
+     - -190.0 (tree stage)
+     - -61.2 (tree stage)
+     - 10.5 (SS, tree stage)
+     - 22,879 gcell edges short
+     - not run
+     - not read
+     - not read
+     - RTL repair
