@@ -8,9 +8,9 @@ chains and the supply nets ``VDD`` and ``VSS``. The port protocols are given in 
 specification (Interface, all sections) and are not repeated here.
 
 Outlines, pins, clock latencies and scan chains are read from the routed A0 layouts of commit
-c9dd7dc at every level, with their LEF and timing views; release 1.0 (commit 12c19f4) rebuilt
-the same layouts byte for byte. Power and IR-drop figures are from the sign-off runs of release
-1.0. Coordinates are in um in the level's own
+800e13c at every level, with their LEF and timing views. The bank's layout is that of release 1.0
+(commit 12c19f4) byte for byte, and training and the top were laid out again for the repaired
+RTL. Power and IR-drop figures are from the sign-off runs of those layouts. Coordinates are in um in the level's own
 frame, with the origin at the lower-left corner of its die.
 
 Outlines
@@ -377,14 +377,14 @@ register clock arrival behind its ``clk`` pin. The table gives that mean at each
      - 151.3 ps
    * - ``uoc_train``
      - north edge, M5, x 51.372
-     - 193.4 ps
-     - 140.1 ps
-     - 109.4 ps
+     - 192.9 ps
+     - 139.9 ps
+     - 109.3 ps
    * - ``uoc_top``
      - north edge, M7, x 186.320
-     - 522.5 ps
-     - 367.9 ps
-     - 280.4 ps
+     - 499.5 ps
+     - 354.5 ps
+     - 272.1 ps
 
 The partitions' figures are those that the flow writes beside each timing view. They are
 measured on the view's own extraction at every eighth flop (447 of the bank's 3,571 and 417 of
@@ -392,7 +392,7 @@ training's 2,917), with a 20 ps edge at the clock pin. A count over every flop o
 extraction differs from them by at most 0.3 ps. The top's figures are the mean over all 6,572 of
 its own flops from ``make report-clock-gates CHECK_STAGE=final``, with the constraints' input
 driver on ``clk``. The figure beside the top's view, sampled at 411 flops with a 20 ps edge,
-reads 517.3, 370.8 and 286.6 ps.
+reads 492.2, 356.5 and 277.8 ps.
 
 Each view also carries clock-tree arcs from ``clk``. Those below are the rising values at a
 20 ps input transition.
@@ -409,13 +409,13 @@ Each view also carries clock-tree arcs from ``clk``. Those below are the rising 
      - 148.7 and 205.4 ps
      - 115.6 and 162.8 ps
    * - ``uoc_train``
-     - 183.5 and 203.8 ps
-     - 132.2 and 147.9 ps
-     - 102.4 and 116.1 ps
+     - 181.9 and 206.3 ps
+     - 131.9 and 149.7 ps
+     - 102.4 and 116.9 ps
    * - ``uoc_top``
-     - 468.3 and 571.2 ps
-     - 337.8 and 403.8 ps
-     - 262.7 and 314.5 ps
+     - 448.1 and 555.1 ps
+     - 326.8 and 397.2 ps
+     - 256.0 and 311.8 ps
 
 The arcs give the earliest and the latest clock sink (in the partitions' views, before the 5%
 derate), and their midpoint is not a balance point. In the bank the earliest sinks are the clock
@@ -424,14 +424,12 @@ pins of the hint memories, because the tree clocks every memory ahead of the reg
 clock pins lie 37.5 to 56.2 ps ahead of the register mean, and the arcs' midpoint lies 24 ps
 before it.
 
-Inside the top, the 1,030 port registers lie between 17.6 ps before and 24.7 ps after the mean
-at SS, 11.7 ps before and 16.1 ps after at TT, and 8.7 ps before and 11.4 ps after at FF, by
-``make report-clock-gates``. Sign-off limits that spread to 55.55 ps. Its last run on the top,
-at 82a26df on the layout of 1233e67, failed with 61.0 ps at SS (Top sign-off, section Open
-item), and the layout of c9dd7dc has not been judged by sign-off. The flat timing of c9dd7dc
-(``make check-flat-timing``, a sample of up to 200 flops a level) places every partition copy's
-registers between 3.3 ps before and 19.4 ps after the top's own at SS, and 1.7 to 14.7 ps after
-them at FF.
+Inside the top, the 1,030 port registers lie between 25.3 ps before and 31.5 ps after the mean
+at SS, 15.5 ps before and 13.5 ps after at TT, and 10.0 ps before and 3.4 ps after at FF, by
+``make report-clock-gates``. Sign-off's port skew check on the layout of 800e13c read 29.5 ps at
+SS against its limit of 55.55 ps. The flat timing of that layout (``make check-flat-timing``, a
+sample of up to 200 flops a level) places every partition copy's registers between 13.6 and
+27.5 ps after the top's own at SS, and 3.0 to 17.3 ps after them at FF.
 
 Port budgets
 ------------
@@ -550,24 +548,24 @@ the sustained workload at TT.
      - 0.41% / 0.41%
      - 1%
    * - ``uoc_train``
-     - 5.13 / 5.13 mW
-     - 0.17% / 0.17%
-     - 0.73% / 0.73%
+     - 5.18 / 5.19 mW
+     - 0.15% / 0.15%
+     - 0.19% / 0.19%
      - 1%
    * - ``uoc_top``
-     - 153.92 / 153.88 mW for the whole cache
+     - 154.03 / 153.88 mW for the whole cache
      - 1.11% / 1.11%
      - 1.10% / 1.10%
      - 2%
 
-The figures are from the sign-off runs of release 1.0 (record Release 1.0), the top's A0
-figures from its release run. The top's analysis
-loads each partition's supply pins with that partition's full power (A0: four banks of 33.22 mW
-and training's 5.13 mW; B0: 33.20 and 5.13 mW), which leaves about 16 mW for the top's own
-cells. The worst drops of a partition and the top add to 1.49% on ``VDD`` (bank) and 1.83% on
-``VSS`` (training). Idle, with the clock running and no transfers, the standard cells of the
-whole cache take 4.49 mW against 59.35 mW loaded in A0 and 4.50 against 59.42 mW in B0 (own
-check, release run).
+The figures are from the sign-off runs of the layouts of 800e13c (record RTL repair), except the
+top's B0 figures, which are those of release 1.0's B0 top on the RTL of 43dd3c4, since B0's top
+does not yet build on the repaired RTL. The top's analysis loads each partition's supply pins
+with that partition's full power (four banks of 33.22 mW and training's 5.13 mW), which leaves
+about 16 mW for the top's own cells. The worst drops of a partition and the top add to 1.49% on
+``VDD`` (bank) and 1.51% on ``VSS`` (bank). Idle, with the clock running and no transfers, the
+standard cells of the whole cache take 4.60 mW against 59.56 mW loaded in A0 (own check on the
+layouts of 800e13c).
 
 Scan
 ----
@@ -598,7 +596,7 @@ Top chain *i* runs through the top's own segment of 1,643 flops and then through
 each partition, from north to south: ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and
 ``u_train``, whose ``scan_out[i]`` drives the top's ``scan_out[i]``. The partitions' scan inputs
 are therefore driven only by the chain, and the partitions' ``scan_en`` pins by the top's. The
-lengths and polarities were traced on the routed netlists of c9dd7dc, and every chain shifted
+lengths and polarities were traced on the routed netlists of 800e13c, and every chain shifted
 its pattern bit for bit in simulation of those netlists (``make check-scan``).
 
 Reset
@@ -649,7 +647,9 @@ from every repair.
 B0 has timing views of its own, with their own latency figures and clock-tree arcs, and those
 views are in the hand-off. A parent of B0 takes its clock and timing figures from them, not from
 the tables of this manual. The mean register latencies written beside the B0 views (every
-eighth flop, 20 ps edge at the clock pin, layouts of 49f3f69) are:
+eighth flop, 20 ps edge at the clock pin) are as follows, on the layouts of 800e13c but for the
+top's B0 figures, which are those of release 1.0 (RTL of 43dd3c4), since B0's top does not yet
+build on the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -663,28 +663,29 @@ eighth flop, 20 ps edge at the clock pin, layouts of 49f3f69) are:
      - 193.5 / 193.5 ps
      - 151.3 / 151.3 ps
    * - ``uoc_train``
-     - 193.4 / 193.4 ps
-     - 140.1 / 140.1 ps
-     - 109.4 / 109.4 ps
+     - 192.9 / 192.9 ps
+     - 139.9 / 139.9 ps
+     - 109.3 / 109.3 ps
    * - ``uoc_top``
-     - 517.3 / 518.0 ps
-     - 370.8 / 371.2 ps
-     - 286.6 / 286.9 ps
+     - 492.2 / 518.0 ps
+     - 356.5 / 371.2 ps
+     - 277.8 / 286.9 ps
 
-The partitions' trees are unchanged, and the top's registers arrive up to 0.7 ps later in B0,
-where the B0 partitions' views load its tree.
+The partitions' trees are unchanged by B0.
 
 Stepping C0
 -----------
 
-C0 is not released: every level is built to GDS and judged, and each misses its placed-cell goal
-(record C0 recovery). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
+C0 is not released. Its partitions are built to GDS on the repaired RTL and judged, and each
+misses its placed-cell goal (records C0 recovery and RTL repair). Its top does not yet build on
+the repaired RTL (its routing stage fails), and its figures below are those of the RTL of
+43dd3c4. Against A0 and B0 it keeps every level's outline, ports and the top's pins and
 their order, and the bank's pins too (plan, Stepping C0), so the bank pin table above holds
 for C0 as well. C0 times every level against
 10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register latencies
 written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock pin) are
-260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 197.5, 142.9 and 111.5 ps for
-training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.31 mW for C0
+260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 198.3, 144.8 and 113.9 ps for
+training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.37 mW for C0
 training. The C0 top's mean register latency is 515.3, 370.3 and 287.3 ps at SS, TT and FF; its
 sign-off power at TT on the workload is 157.93 mW with its partitions, and its worst rail drops
 1.11% (7.79 mV).
