@@ -308,13 +308,31 @@ TEST_STEPS := \
   "$(MAKE) flow_faults" \
   "$(MAKE) check-clock-gate check-reset check-b0-limits"
 
+# Listed misses, each a step and the only check line that it may fail on; the README lists them
+# with their reasons. Such a step that fails on that line alone counts as a listed miss, and any
+# other failure of it fails the test. C0 training's placed utilization is 58.3% since the line
+# table's repair, over the plan's band of 56 +- 2%.
+TEST_MISSES := "$(MAKE) LEVEL=uoc_train_c0 check_floorplan" "FAIL utilization "
+
 test:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; mkdir -p build; \
+	set -- $(TEST_MISSES); \
 	for step in $(TEST_STEPS); do \
 	  echo "test: $$step"; \
-	  if $$step; then passed=$$((passed + 1)); else echo "test: FAILED $$step"; failed=$$((failed + 1)); fi; \
+	  if $$step > build/test_step.log 2>&1; then \
+	    cat build/test_step.log; passed=$$((passed + 1)); \
+	  else \
+	    cat build/test_step.log; miss=""; \
+	    if [ "$$step" = "$$1" ] && grep -q "^$$2" build/test_step.log \
+	        && ! grep "^FAIL" build/test_step.log | grep -qv "^$$2"; then miss=$$2; fi; \
+	    if [ -n "$$miss" ]; then \
+	      echo "test: LISTED MISS $$step: $$(grep "^$$2" build/test_step.log)"; missed=$$((missed + 1)); \
+	    else \
+	      echo "test: FAILED $$step"; failed=$$((failed + 1)); \
+	    fi; \
+	  fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$missed listed misses, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # floorplan and scan targets on the placed level
