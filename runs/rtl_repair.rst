@@ -225,7 +225,11 @@ Its power check loads training's supply pins with 5.13 mW, the figure of trainin
 repair, 0.05 mW under the new one. ``make checks`` on these A0 layouts: 0 of 10 failed (flat
 timing func SS setup +5.6 ps, hold +36.1 ps, FF hold +13.2 ps). On C0's partitions the
 utilization check fails for training, 59.9% against 56 +- 2% (59.4% before the repair), and the
-hold-buffer shares are 0.38% in the bank and 0.09% in training. ``make LEVEL=uoc_train
+hold-buffer shares are 0.38% in the bank and 0.09% in training. Training's placed utilization
+is 58.3% too, over the band, so the floorplan check in ``make test`` fails on it (CI run of
+b8327a9), and the test now lists that failure as a miss (29de99b). A trial that sized only
+failing paths in C0 training's placement (the repair's few-cell steps) placed at 53.9%, under
+the band, with setup at -179.2 ps there, and routed at 60.7% with 38,406 cells; it was not kept. ``make LEVEL=uoc_train
 equivalence`` and ``make LEVEL=uoc_train_c0 equivalence`` prove the placed netlists equal to
 the repaired RTL, and ``make LEVEL=uoc_train equivalence_b0`` the B0 netlist equal to A0's. The
 top's netlist is proved by sign-off's equiv and rtl checks; ``make LEVEL=uoc_top equivalence``
