@@ -84,6 +84,20 @@ global_placement -timing_driven -density $place_density -random_seed 1 \
 foreach inst $held_cells {
   $inst setPlacementStatus PLACED
 }
+# A level may open its soft blockages to the placement stage's legalizations once global
+# placement has kept its logic out of them (soft_blockages_open_in_placement), since the
+# legalizer takes them as closed to every cell that it moves, the repairs' buffers too. They are
+# set again for the later stages.
+set soft_blockages {}
+if {[info exists soft_blockages_open_in_placement] && $soft_blockages_open_in_placement} {
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend soft_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+}
 
 # scan chains
 source $env(FLOW_DIR)/common/stitch.tcl
@@ -270,6 +284,9 @@ if {[info exists long_net_layers_route] && !$long_net_layers_route} {
   clear_net_layers $planned
 }
 
+foreach box $soft_blockages {
+  [odb::dbBlockage_create $block {*}$box] setSoft
+}
 foreach object $hub_split_held {
   $object setDoNotTouch 0
   if {[$object getObjectType] eq "dbInstObj"} {

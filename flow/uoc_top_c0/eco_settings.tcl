@@ -24,3 +24,37 @@ set eco_split_length 40
 # whose budgets count from another register at the mean clock arrival. What the sizing leaves
 # under the larger budgets is scan_out[0], whose path runs inside the training partition.
 set eco_output_margin 60
+
+# New and resized cells join the unit region where the repair stands them before each round's
+# legalization, as at placement. The legalizer keeps every cell out of a region that it is not a
+# member of, so the repairs' buffers for loads inside the fill stage's region went to the first
+# free rows at the middle channel's west mouth, about 18 um off, and each round stacked another
+# there: nine on fill_data[312]'s path (SS setup -141.6 ps), and two or three pins over the slew
+# limit after five rounds. Joined, the rounds left 15, 5, 1 and 0 pins over.
+rename detailed_placement c0_detailed_placement
+proc detailed_placement {args} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          $region addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "eco: $joined new or resized cells join the region where they stand"
+  c0_detailed_placement {*}$args
+}

@@ -4,7 +4,7 @@
 include flow/uoc_top/settings.mk
 PARTITION_SUFFIX := _c0
 SCRIPT_DIRS := flow/uoc_top flow/c0
-STAMP_EXTRA := flow/uoc_top/settings.mk flow/uoc_top/settings.tcl flow/uoc_top/floorplan.tcl flow/uoc_top/cts.tcl $(PNR_OPTIONS)
+STAMP_EXTRA := flow/uoc_top/settings.mk flow/uoc_top/settings.tcl flow/uoc_top/floorplan.tcl flow/uoc_top/cts.tcl flow/c0/route.tcl $(PNR_OPTIONS)
 PLACE_STAMP_EXTRA := flow/c0/hub_split.tcl flow/c0/size_for_slew.tcl flow/c0/scan_enable_tree.tcl flow/uoc_top/place_hook.tcl
 override GDS_FILES = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(foreach partition,$(PARTITIONS),build/$(partition)_c0/final.gds)

@@ -4,6 +4,15 @@ source $env(FLOW_DIR)/uoc_top/settings.tcl
 # A trunk buffer every 60 um (A0: 100 um): on the C0 top's routed wires the trunks' buffer inputs
 # read up to 84 ps at the slow corner against the 60 ps limit, and a BUFx16f has no larger size.
 set clock_trunk_step 60
+# Partition clock pins are hung on the tree 40 ps ahead of their aim (A0: 80 ps). The training
+# partition's pin stands about 90 um west of the spine's south trunk, whose nets there arrive at
+# 237.9 ps (y = 170 um) and 274.7 ps (y = 110 um) at the slow corner, and the pin's aim is 322 ps.
+# With 80 ps only nets further north came within the aim, and the hang at y = 290 um, over 300 um
+# of wire that the wire repair buffered four times, put the pin at 427.7 ps: the training's
+# registers 92.6 ps after the top's, and scan_out[0] 25.3 ps late after the tree stage. With
+# 40 ps the pin stood at 360.6 ps (registers 17.9 ps after the top's, 5.6 ps after the stage's
+# repairs), and the banks' registers within 8 ps of the top's.
+set clock_hang_lead 40
 
 # C0 placement
 # The timing-driven placement keeps none of the buffers that its repair passes put on a
@@ -53,6 +62,16 @@ set hub_split_box {80.0 226.68 158.7 238.66}
 set hub_split_from fill_stage
 set hub_split_cell BUFx16f_ASAP7_75t_R
 set hub_split_pitch 3.6
+
+# The middle channel's soft blockages are open to the placement stage's legalizations. Closed,
+# they sent 577 of the first repair's buffers on the fill bus out of the channel's west half
+# into the spine beside the hub, up to 97 um (legalized HPWL 810,550 to 854,338 um), and the
+# repair after legalization found 1,966 long wires and inserted 6,095 buffers; open, legalization
+# moved cells 0.3 um on average (HPWL to 812,872 um) and that repair inserted 923. They are
+# closed again from the tree stage on: left open there, the tree stage's repairs stood 210 cells
+# in the channel's last 10 um west of the spine (28 with them closed), and the ECO stage's first
+# round left 38 to 88 routing markers beside the hub on the south pair's fill branches they drive.
+set soft_blockages_open_in_placement 1
 
 # From the routing stage on, the repairs' cures of wires that switching neighbours may throw
 # among the partitions and at their inputs are off, since no limit asks for them. (With them on
