@@ -619,6 +619,16 @@ proc split_long_nets {} {
       set x1 [expr {$x1 + $x / double([llength $loads])}]
       set y1 [expr {$y1 + $y / double([llength $loads])}]
     }
+    # A level that sets eco_b0_repeater_reach leaves nets whose loads lie closer to the driver
+    # than that many um to the repair, which sizes their drivers: at the top's east column a
+    # second round put repeaters 9 to 12 um from small drivers of the scan enable tree, and
+    # detailed routing there stopped with 1,961 markers.
+    set reach [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 / $dbu}]
+    if {[info exists ::eco_b0_repeater_reach] && 2.0 * $reach < $::eco_b0_repeater_reach} {
+      puts [format "eco_b0: net %s over its slew limit has its loads %.1f um from its driver, left to the repair" \
+        $net_name [expr {2.0 * $reach}]]
+      continue
+    }
     set x [expr {($x0 + $x1) / 2.0 / $dbu}]
     set y [expr {($y0 + $y1) / 2.0 / $dbu}]
     set pins {}

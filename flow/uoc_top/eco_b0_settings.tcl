@@ -12,6 +12,9 @@ set eco_b0_repeater BUFx4f_ASAP7_75t_R
 # Most loads of a net that gets a repeater: nets of two loads stayed at up to 94 ps with
 # repeaters on one-load nets alone.
 set eco_b0_repeater_loads 4
+# Least distance from the driver to the centre of the loads, in um, for a repeater; nearer
+# loads are left to the repair, which sizes the driver.
+set eco_b0_repeater_reach 40
 # Classes of the slew counts ahead of the units, each a name and patterns on net, cell and pin
 # names: the spine takes the banks' responses and their steering, the fill bus the stage that
 # fans out to all four banks, then the ops queue.
