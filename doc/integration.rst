@@ -676,19 +676,17 @@ The partitions' trees are unchanged by B0.
 Stepping C0
 -----------
 
-C0 is not released. Its partitions are built to GDS on the repaired RTL and judged, and each
-misses its placed-cell goal (records C0 recovery and RTL repair). Its top does not yet build on
-the repaired RTL (its routing stage fails), and its figures below are those of the RTL of
-43dd3c4. Against A0 and B0 it keeps every level's outline, ports and the top's pins and
+C0 is not released. Every level is built to GDS on the repaired RTL and judged, and each misses
+its placed-cell goal (records C0 recovery and RTL repair). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
 their order, and the bank's pins too (plan, Stepping C0), so the bank pin table above holds
 for C0 as well. C0 times every level against
 10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register latencies
 written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock pin) are
 260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 198.3, 144.8 and 113.9 ps for
 training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.37 mW for C0
-training. The C0 top's mean register latency is 515.3, 370.3 and 287.3 ps at SS, TT and FF; its
-sign-off power at TT on the workload is 157.93 mW with its partitions, and its worst rail drops
-1.11% (7.79 mV).
+training. The mean register latency written beside the C0 top's view is 529.3, 379.7 and
+294.2 ps at SS, TT and FF; its sign-off power at TT on the workload is 157.11 mW with its
+partitions, and its worst rail drops 1.11% (7.79 mV).
 
 Hand-off
 --------

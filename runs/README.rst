@@ -424,6 +424,18 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - not read
      - not read
      - RTL repair
+   * - ``uoc_top`` B0
+     - 511a412
+     - ECO on the repaired A0, no repeaters for loads within 40 um; fails, 65 routing markers
+       after its second round's third try
+     - not read
+     - not read
+     - not read
+     - not read
+     - 65
+     - not read
+     - not read
+     - RTL repair
    * - ``uoc_top`` C0
      - 800e13c
      - repaired RTL through the tree stage; global route fails
@@ -434,4 +446,15 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - not run
      - not read
      - not read
+     - RTL repair
+   * - ``uoc_top`` C0
+     - 427b6ab
+     - repaired RTL to GDS; sign-off FAIL on placed cells and levels
+     - 8.5
+     - 0
+     - 4.1 (on 10 ps)
+     - 12 gcell edges, one track at block edges
+     - 0
+     - 29,861
+     - 5,789
      - RTL repair

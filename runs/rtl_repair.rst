@@ -127,10 +127,16 @@ it. The area around it (x 290 to 330 um, y 215 to 245 um) holds 585 of the place
 buffers, against 511 in release 1.0's A0 top, and 14 of the new A0 stage's BUFx8 repeaters. Not tried yet: repairing the scan enable tree to the B0
 aim in A0's ECO stage, so that B0 has little left to do there.
 
+After its first round, 90 nets were over the limit, 60 of them driven by BUFx2 buffers of the
+A0 repairs, with loads 18 to 60 um away. The stage's repeater went onto each of them, 9 to 12 um
+from the driver for the nearest. With repeaters only for loads 40 um or more from their driver
+(511a412), the second round's routing left 54, 49 and 65 markers in its three tries, still in
+the same square, and the stage still fails.
+
 C0 top
 ------
 
-C0's top does not route on the repaired RTL. Its placement reads -69.7 ps at SS, the tree
+With the flow of 800e13c, C0's top does not route on the repaired RTL. Its placement reads -69.7 ps at SS, the tree
 stage's repairs insert 8,644 and then 47,718 buffers and hold repair strings BUFx4 chains on the
 record paths into training (SS setup -190 ps), and global routing stops::
 
@@ -168,14 +174,61 @@ registers went to a median of 19 um above the south edge (60 um before, pins on 
 at 64.26 um), and setup at ``upd_record`` rose by up to 72 ps. Fencing them under the pins
 brought that back but made the update outputs up to 50 ps later, and the top placed worse still.
 The top's names alone also move it: the same training views placed at +11.7 ps with the old
-names of the 494 head flops and at -69.7 ps with the new ones. The C0 top's flow, which routed
-with little to spare before (record C0 recovery), is not robust to either, and no fix for it has
-been found.
+names of the 494 head flops and at -69.7 ps with the new ones.
+
+The cause lies in the placement stage's legalizer, which takes the middle channel's soft
+blockages as closed to every cell that it moves. After the first repair at 115 ps, 577 of the
+fill bus's repair buffers stood in the channel's west half, and legalization pushed them up to
+97 um east into the spine's rows beside the hub (HPWL 810,550 to 854,338 um), where the repair
+after it found 1,966 long wires. The same database legalized with the blockages removed moved
+cells 0.3 um on average. With the RTL of 43dd3c4 the same eviction happened, but the buffers
+stood further west and stayed in the channel (HPWL +0.6%), so the training views only changed
+where they were pushed to. Four more faults showed once placement was sound, and 427b6ab mends
+all five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - fault
+     - change
+     - after it
+   * - placement
+     - legalization pushed the first repair's buffers out of the channel
+     - soft blockages open to the placement stage's legalizations, closed again for the tree
+     - 923 buffers after legalization, setup +19.8 ps, 24,402 cells
+   * - tree
+     - the setup repair's buffering put 14,526 buffers in for 104 late ends (41,700 cells)
+     - setup repair by sizing alone, as at placement
+     - 27,249 cells
+   * - tree
+     - the training clock pin hung on a trunk net 300 um off (427.7 ps, its registers 92.6 ps
+       after the top's, ``scan_out[0]`` late)
+     - partition pins hung 40 ps ahead of their aim instead of 80, so that a trunk net nearby
+       qualifies
+     - pin at 360.6 ps, registers 5.6 ps after the top's at SS
+   * - routing
+     - setup repair on global routes reached -1.0 ps and was taken back whole for the hold slack
+       that it cost (FF hold -20.6 ps), leaving -176.6 ps
+     - hold repaired before setup on global routes
+     - SS +5.5 ps, FF hold +6.3 ps; detailed routing with no violation
+   * - ECO
+     - repair buffers for loads in the fill stage's region were legalized 18 um off at the
+       channel's mouth, a further one each round (nine on ``fill_data[312]``'s path)
+     - new and resized cells join the region where they stand before each legalization
+     - 834 pins over at first, 15, 5, 1 and 0 after the rounds; SS setup +15.6 ps, FF hold
+       +6.6 ps, 29,861 cells
+
+The clock pin's lead was tried at 80 and 40 ps alone. With the blockages open for the later
+stages too, the tree stage's repairs put 210 cells into the channel's last 10 um beside the hub
+and the ECO left 38 to 88 routing markers there, so they close again after placement. The C0
+top now has 29,861 cells (goal 27,300; 29,032 on the RTL of 43dd3c4).
 
 Sign-off
 --------
 
-Each configuration was run with ``--record`` on the build of 800e13c, lock checked.
+Each configuration was run with ``--record`` on the build of 800e13c (the C0 top on that of
+427b6ab), lock checked.
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +265,11 @@ Each configuration was run with ``--record`` on the build of 800e13c, lock check
      - PASS, 29
      - +12.4 / +12.5
      - 154.03
+   * - ``uoc_top_c0``
+     - FAIL, 28 passed; goals (29,861 placed cells, at most 27,300) and levels (the C0
+       partitions' verdicts)
+     - +8.5 / +4.1
+     - 157.11
 
 The top's run ends::
 
@@ -234,7 +292,10 @@ equivalence`` and ``make LEVEL=uoc_train_c0 equivalence`` prove the placed netli
 the repaired RTL, and ``make LEVEL=uoc_train equivalence_b0`` the B0 netlist equal to A0's. The
 top's netlist is proved by sign-off's equiv and rtl checks; ``make LEVEL=uoc_top equivalence``
 reports a difference at ``u_bank0.scan_in[2]``, since the top's chains are stitched through the
-partitions after synthesis. Not run: B0's and C0's top sign-off, B0's and C0's own checks at the
-top, the hand-off (it needs every top) and ``signoff run --release``. The rows of
-``runs/signoff.csv`` for ``uoc_top_b0`` and ``uoc_top_c0`` are still those of the layouts of
-43dd3c4.
+partitions after synthesis. ``make REVISION=c0 checks`` on 427b6ab's layouts: 2 of 10 failed,
+training's utilization (above) and flat timing, whose func SS setup reads -12.9 ps on
+``ops_data[163]`` (budget counted from a bank register at 501.0 ps, the head register clocked at
+604.3 ps; hold +22.7 ps, FF hold +6.6 ps); scan, idle power (7.4%), hold buffers (top 2.23%) and
+SLVT pass. Not run: B0's top sign-off and its own checks at the top, the hand-off (it needs
+every top) and ``signoff run --release``. The row of ``runs/signoff.csv`` for ``uoc_top_b0`` is
+still that of release 1.0's layout.

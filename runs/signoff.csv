@@ -92,23 +92,27 @@ uoc_top_b0,setup_slack_ns,0.05664
 uoc_top_b0,synth_cells,13626
 uoc_top_b0,timed_endpoints,32286
 uoc_top_b0,wire_length_um,847941
+uoc_top_c0,bench_hot_line_alone_seen_cycles,5
+uoc_top_c0,bench_hot_line_loops_seen_cycles,5
+uoc_top_c0,bench_hot_line_queued_seen_cycles,33
 uoc_top_c0,bench_idle_end_ns,6064
 uoc_top_c0,bench_idle_start_ns,4730
 uoc_top_c0,bench_lines_per_kcycle,1000
 uoc_top_c0,bench_load_end_ns,4722
 uoc_top_c0,bench_load_start_ns,274
 uoc_top_c0,bench_lookup_latency_cycles,6
-uoc_top_c0,cell_area_um2,5953.68
+uoc_top_c0,cell_area_um2,5788.54
 uoc_top_c0,core_area_um2,159464
 uoc_top_c0,die_area_um2,159680
 uoc_top_c0,excepted_endpoints,0
 uoc_top_c0,exceptions,2
-uoc_top_c0,hold_slack_ns,0.004631
+uoc_top_c0,hold_slack_ns,0.004079
 uoc_top_c0,period_ns,1.111
-uoc_top_c0,setup_slack_ns,0.025215
+uoc_top_c0,power_mw,157.112
+uoc_top_c0,setup_slack_ns,0.008496
 uoc_top_c0,synth_cells,13626
 uoc_top_c0,timed_endpoints,32286
-uoc_top_c0,wire_length_um,847241
+uoc_top_c0,wire_length_um,861667
 uoc_train,bench_idle_end_ns,6064
 uoc_train,bench_idle_start_ns,4730
 uoc_train,bench_lines_per_kcycle,1000
