@@ -124,14 +124,17 @@ the east column, and detailed routing there did not converge::
 
 Of the 1,961 markers, 1,376 lie in the 20 um square at (300, 220) um, whose cells fill 18% of
 it. The area around it (x 290 to 330 um, y 215 to 245 um) holds 585 of the placement's repair
-buffers, against 511 in release 1.0's A0 top, and 14 of the new A0 stage's BUFx8 repeaters. Not tried yet: repairing the scan enable tree to the B0
-aim in A0's ECO stage, so that B0 has little left to do there.
+buffers, against 511 in release 1.0's A0 top, and 14 of the new A0 stage's BUFx8 repeaters.
 
 After its first round, 90 nets were over the limit, 60 of them driven by BUFx2 buffers of the
 A0 repairs, with loads 18 to 60 um away. The stage's repeater went onto each of them, 9 to 12 um
 from the driver for the nearest. With repeaters only for loads 40 um or more from their driver
 (511a412), the second round's routing left 54, 49 and 65 markers in its three tries, still in
-the same square, and the stage still fails.
+the same square, and the stage still fails. A trial that was not kept had A0's own ECO stage
+keep 30% of each limit in hand (84 ps, the B0 aim) instead of 10%: its first round changed 2,377
+cells and left 5 pins over, and its second round's routing left 1,574 markers. So that square
+cannot take the repairs that 90 ps asks for in this placement, and the cure belongs in the A0
+top's placement, with room where the channel meets the east column.
 
 C0 top
 ------
