@@ -1015,6 +1015,68 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $held clock buffers join the region where they stand"
 
+# A scan enable buffer whose loads all lie in one of the regions named in cts_join_regions
+# joins that region, and the legalizer then stands it inside, next to where it stood. The repair
+# leaves its buffers outside the regions and the legalizer keeps them out: 270 of the 1,614
+# buffers, for the ops queue's flops, stood in the 15 um west of that region, where the channel
+# between u_bank1 and u_bank3 meets the east column, and B0's repairs there did not route.
+# Passes repeat until none joins, since a buffer's loads may be buffers that join in a later
+# pass. Moved to their loads' centre instead, the buffers left their drivers outside the region
+# with up to 247 um of wire, which the ECO stage's repair did not mend (30 pins up to 179 ps).
+# The joins come after the tree is drawn: made before it, they moved the trunk buffers, which
+# stand at free sites, and left the root net with 213 um of wire and no repeater (84.5 ps of
+# slew at the slow corner).
+if {[info exists cts_join_regions] && [llength $cts_join_regions]} {
+  set scan_enable_buffers {}
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend scan_enable_buffers $inst
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set joined 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst $scan_enable_buffers {
+      if {[$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set load_x 0
+      set load_y 0
+      set count 0
+      set regions {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set box [$iterm getBBox]
+        incr load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr load_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr count
+        lappend regions [[$iterm getInst] getRegion]
+      }
+      set regions [lsort -unique $regions]
+      if {$count == 0 || [llength $regions] != 1 || [lindex $regions 0] eq "NULL"} {
+        continue
+      }
+      set region [lindex $regions 0]
+      if {[$region getName] ni $cts_join_regions} {
+        continue
+      }
+      $region addInst $inst
+      incr joined
+      set again 1
+    }
+  }
+  puts "cts: $joined of [llength $scan_enable_buffers] scan enable buffers join the region of their loads"
+}
+
 # The trunk's and the partitions' buffers are legalized with the rest and then kept from the
 # repairs.
 detailed_placement

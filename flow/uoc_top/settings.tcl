@@ -35,6 +35,11 @@ set clock_balance_tolerance 6
 set partition_clock_buffer BUFx12f_ASAP7_75t_R
 set clock_hang_lead 80
 set hold_margin 10
+# Regions that the tree stage's scan enable buffers join when all their loads lie there
+# (flow/uoc_top/cts.tcl). With every region joined and each buffer moved to its loads' centre,
+# 209 of them went into the fill stage's strip and 140 into the pair and lookup regions at the
+# spine's ends, and detailed routing then left 59 markers at the hub, against 1 with none joined.
+set cts_join_regions {ops_queue}
 # Delay cells for the hold repair alone: most of the top's hold buffers pad scan links between
 # the ops queue's gated entries, and with buffers alone they took 10.6% of its cell area.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -13,6 +13,8 @@ set clock_trunk_step 60
 # 40 ps the pin stood at 360.6 ps (registers 17.9 ps after the top's, 5.6 ps after the stage's
 # repairs), and the banks' registers within 8 ps of the top's.
 set clock_hang_lead 40
+# The tree stage's scan enable buffers join no region, as in the C0 layout of 427b6ab.
+set cts_join_regions {}
 
 # C0 placement
 # The timing-driven placement keeps none of the buffers that its repair passes put on a
