@@ -61,7 +61,7 @@ lib = { slow = "build/uoc_train/final_views/uoc_train_SS.lib", typical = "build/
 
 # Each partition's supply pins carry its full power, its cells and memories on the workload,
 # at the typical corner. The figures are the power checks of the partitions' own sign-off
-# (signoff/uoc_bank.toml and signoff/uoc_train.toml, power alone) on their routed layouts:
-# 33.22 mW for a bank (27.06 mW of it in the memories) and 5.13 mW for training.
+# (signoff/uoc_bank.toml and signoff/uoc_train.toml) on their routed layouts of 800e13c:
+# 33.194 mW for a bank and 5.184 mW for training, rounded up.
 [power]
-macro_mw = { uoc_bank = 33.22, uoc_train = 5.13 }
+macro_mw = { uoc_bank = 33.20, uoc_train = 5.19 }

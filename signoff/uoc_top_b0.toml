@@ -64,10 +64,10 @@ lib = { slow = "build/uoc_train_b0/final_views/uoc_train_SS.lib", typical = "bui
 
 # Each partition's supply pins carry its full power, its cells and memories on the workload,
 # at the typical corner. The figures are the power checks of the partitions' own B0 sign-off
-# runs (signoff/uoc_bank_b0.toml and signoff/uoc_train_b0.toml) on their B0 layouts of 49f3f69:
-# 33.195 mW for a bank and 5.127 mW for training, rounded up.
+# runs (signoff/uoc_bank_b0.toml and signoff/uoc_train_b0.toml) on their B0 layouts of 800e13c:
+# 33.195 mW for a bank and 5.185 mW for training, rounded up.
 [power]
-macro_mw = { uoc_bank = 33.20, uoc_train = 5.13 }
+macro_mw = { uoc_bank = 33.20, uoc_train = 5.19 }
 
 # The B0 ECO starts from the A0 routed layout, which sign-off reads as DEF. Cells may be added
 # and resized, and up to 3% of the instances may move, so the placement is not kept.

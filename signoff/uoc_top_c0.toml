@@ -64,10 +64,10 @@ lib = { slow = "build/uoc_train_c0/final_views/uoc_train_SS.lib", typical = "bui
 
 # Each partition's supply pins carry its full power, its cells and memories on the workload,
 # at the typical corner. The figures are the power checks of the partitions' own C0 sign-off
-# runs (signoff/uoc_bank_c0.toml and signoff/uoc_train_c0.toml) on their C0 layouts, rounded up.
-# Until those runs have been made, the A0 figures stand here.
+# runs (signoff/uoc_bank_c0.toml and signoff/uoc_train_c0.toml) on their C0 layouts of
+# 800e13c: 34.022 mW for a bank and 5.374 mW for training, rounded up.
 [power]
-macro_mw = { uoc_bank = 33.22, uoc_train = 5.13 }
+macro_mw = { uoc_bank = 34.03, uoc_train = 5.38 }
 
 # C0 is implemented anew for the same chip floorplan: the top's ports, pin shapes, pin order and
 # outline stay as in A0.
