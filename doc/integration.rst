@@ -382,9 +382,9 @@ register clock arrival behind its ``clk`` pin. The table gives that mean at each
      - 109.3 ps
    * - ``uoc_top``
      - north edge, M7, x 186.320
-     - 499.5 ps
-     - 354.5 ps
-     - 272.1 ps
+     - 501.7 ps
+     - 355.9 ps
+     - 273.2 ps
 
 The partitions' figures are those that the flow writes beside each timing view. They are
 measured on the view's own extraction at every eighth flop (447 of the bank's 3,571 and 417 of
@@ -392,7 +392,7 @@ training's 2,917), with a 20 ps edge at the clock pin. A count over every flop o
 extraction differs from them by at most 0.3 ps. The top's figures are the mean over all 6,572 of
 its own flops from ``make report-clock-gates CHECK_STAGE=final``, with the constraints' input
 driver on ``clk``. The figure beside the top's view, sampled at 411 flops with a 20 ps edge,
-reads 492.2, 356.5 and 277.8 ps.
+reads 494.6, 358.2 and 279.1 ps.
 
 Each view also carries clock-tree arcs from ``clk``. Those below are the rising values at a
 20 ps input transition.
@@ -413,9 +413,9 @@ Each view also carries clock-tree arcs from ``clk``. Those below are the rising 
      - 131.9 and 149.7 ps
      - 102.4 and 116.9 ps
    * - ``uoc_top``
-     - 448.1 and 555.1 ps
-     - 326.8 and 397.2 ps
-     - 256.0 and 311.8 ps
+     - 451.3 and 559.0 ps
+     - 329.0 and 398.5 ps
+     - 257.8 and 311.7 ps
 
 The arcs give the earliest and the latest clock sink (in the partitions' views, before the 5%
 derate), and their midpoint is not a balance point. In the bank the earliest sinks are the clock
@@ -424,12 +424,12 @@ pins of the hint memories, because the tree clocks every memory ahead of the reg
 clock pins lie 37.5 to 56.2 ps ahead of the register mean, and the arcs' midpoint lies 24 ps
 before it.
 
-Inside the top, the 1,030 port registers lie between 25.3 ps before and 31.5 ps after the mean
-at SS, 15.5 ps before and 13.5 ps after at TT, and 10.0 ps before and 3.4 ps after at FF, by
-``make report-clock-gates``. Sign-off's port skew check on the layout of 800e13c read 29.5 ps at
-SS against its limit of 55.55 ps. The flat timing of that layout (``make check-flat-timing``, a
-sample of up to 200 flops a level) places every partition copy's registers between 13.6 and
-27.5 ps after the top's own at SS, and 3.0 to 17.3 ps after them at FF.
+Inside the top, the 1,030 port registers lie between 25.5 ps before and 31.4 ps after the mean
+at SS, 15.5 ps before and 13.6 ps after at TT, and 9.9 ps before and 3.6 ps after at FF, by
+``make report-clock-gates`` on the layout of ce97ee9. Sign-off's port skew check on that layout
+read 27.4 ps at SS against its limit of 55.55 ps. Its flat timing (``make check-flat-timing``,
+a sample of up to 200 flops a level) places every partition copy's registers between 14.0 and
+33.6 ps after the top's own at SS, and 2.9 to 19.8 ps after them at FF.
 
 Port budgets
 ------------
@@ -553,19 +553,18 @@ the sustained workload at TT.
      - 0.19% / 0.19%
      - 1%
    * - ``uoc_top``
-     - 154.03 / 153.88 mW for the whole cache
+     - 154.02 / 154.04 mW for the whole cache
      - 1.11% / 1.11%
      - 1.10% / 1.10%
      - 2%
 
-The figures are from the sign-off runs of the layouts of 800e13c (record RTL repair), except the
-top's B0 figures, which are those of release 1.0's B0 top on the RTL of 43dd3c4, since B0's top
-does not yet build on the repaired RTL. The top's analysis loads each partition's supply pins
-with that partition's full power (four banks of 33.22 mW and training's 5.13 mW), which leaves
-about 16 mW for the top's own cells. The worst drops of a partition and the top add to 1.49% on
+The figures are from the sign-off runs of the layouts of 800e13c, the tops' of ce97ee9 (record
+RTL repair). The top's analysis loads each partition's supply pins with that partition's full
+power at the same stepping (four banks of 33.20 mW and training's 5.19 mW), which leaves about
+16 mW for the top's own cells. The worst drops of a partition and the top add to 1.49% on
 ``VDD`` (bank) and 1.51% on ``VSS`` (bank). Idle, with the clock running and no transfers, the
-standard cells of the whole cache take 4.60 mW against 59.56 mW loaded in A0 (own check on the
-layouts of 800e13c).
+standard cells of the whole cache take 4.60 mW against 59.57 mW loaded in A0 (own check on the
+layouts of 800e13c and the top's of ce97ee9).
 
 Scan
 ----
@@ -627,7 +626,7 @@ variation. The following figures therefore rest on that view and are estimates:
 * every path of the bank that starts or ends at a memory, at SS and FF, in the bank's timing
   views and in the top's views and flat timing, which include the banks
 * the bank's power and IR drop, since the memories' power is known only from their typical
-  views, and the top's 153.9 mW and its IR drop, which carry four banks
+  views, and the top's 154.0 mW and its IR drop, which carry four banks
 
 The clock latencies and arcs of the partitions and the top are register and clock-tree figures,
 and the memories enter them only as the load of their clock pins. Training holds no memory.
@@ -647,9 +646,8 @@ from every repair.
 B0 has timing views of its own, with their own latency figures and clock-tree arcs, and those
 views are in the hand-off. A parent of B0 takes its clock and timing figures from them, not from
 the tables of this manual. The mean register latencies written beside the B0 views (every
-eighth flop, 20 ps edge at the clock pin) are as follows, on the layouts of 800e13c but for the
-top's B0 figures, which are those of release 1.0 (RTL of 43dd3c4), since B0's top does not yet
-build on the repaired RTL.
+eighth flop, 20 ps edge at the clock pin) are as follows, on the partitions' layouts of 800e13c
+and the top's of ce97ee9.
 
 .. list-table::
    :header-rows: 1
@@ -667,11 +665,11 @@ build on the repaired RTL.
      - 139.9 / 139.9 ps
      - 109.3 / 109.3 ps
    * - ``uoc_top``
-     - 492.2 / 518.0 ps
-     - 356.5 / 371.2 ps
-     - 277.8 / 286.9 ps
+     - 494.6 / 494.7 ps
+     - 358.2 / 358.3 ps
+     - 279.1 / 279.2 ps
 
-The partitions' trees are unchanged by B0.
+The clock trees are unchanged by B0.
 
 Stepping C0
 -----------

@@ -458,3 +458,85 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 29,861
      - 5,789
      - RTL repair
+   * - ``uoc_top`` A0
+     - working tree of ce69f9f
+     - scan enable buffers join every region at their loads' centre, before the tree; ECO
+       ends with 7 clock pins over 60 ps at SS (root net 213 um, no repeater); not kept
+     - 4.5 (ECO stage)
+     - 0
+     - 12.9 (FF, ECO stage)
+     - not read
+     - 0
+     - not read
+     - not read
+     - RTL repair
+   * - ``uoc_top`` A0
+     - working tree of ce69f9f
+     - the same joins after the tree; detailed routing leaves 59 markers at the hub, the ECO's
+       first round 693; not kept
+     - 27.8 (after the routing stage's repair)
+     - not read
+     - 12.9 (FF)
+     - 3 gcell edges at block edges
+     - 693
+     - not read
+     - not read
+     - RTL repair
+   * - ``uoc_top`` A0
+     - working tree of ce69f9f
+     - the ops queue's region alone, at the loads' centre; ECO ends with 30 data pins over
+       120 ps (up to 179 ps); not kept
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - RTL repair
+   * - ``uoc_top`` B0
+     - working tree of ce69f9f
+     - ECO on the A0 top of 800e13c with resized cells joining the region of most of their
+       loads; 15, 13 and 17 markers after the second round's tries; not kept
+     - not read
+     - not read
+     - not read
+     - not read
+     - 17
+     - not read
+     - not read
+     - RTL repair
+   * - ``uoc_top`` B0
+     - working tree of 00bb686
+     - ECO on the new A0 top; routes close, the stage fails on a moved clock wire (its load's
+       arrival 0.92 ps, bound 0.5 ps)
+     - 26.0 (ECO stage)
+     - 0
+     - 8.6 (FF, ECO stage)
+     - not read
+     - 0
+     - not read
+     - not read
+     - RTL repair
+   * - ``uoc_top`` A0
+     - ce97ee9
+     - to GDS, the ops queue's scan enable buffers in its region; sign-off PASS, 29 checks
+     - 19.4
+     - 0
+     - 13.3
+     - 1 gcell edge, one track at a block edge
+     - 0
+     - 38,812
+     - 5,390.0
+     - RTL repair
+   * - ``uoc_top`` B0
+     - ce97ee9
+     - ECO on that A0 top; sign-off PASS, 30 checks
+     - 23.7
+     - 0
+     - 8.1 (on 10 ps)
+     - not read
+     - 0
+     - 39,321
+     - 5,428.7
+     - RTL repair

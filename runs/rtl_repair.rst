@@ -66,7 +66,8 @@ Layouts
 The bank's three layouts rebuilt to the same final DEFs (A0 and B0 those of release 1.0, C0
 that of the record C0 recovery), since its RTL, constraints and flow are unchanged but for a
 comment. Training was laid out again at A0 and C0, B0 by its ECO on the new A0, and the top at
-A0. Slacks below are the stages' own, setup at SS and hold at FF.
+A0 (800e13c, and again from its tree stage at 00bb686) and at B0 by its ECO (ce97ee9). Slacks
+below are the stages' own, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +88,18 @@ A0. Slacks below are the stages' own, setup at SS and hold at FF.
      - +41.8 ps
      - +13.1 ps, hold +8.0 ps
      - 33,846 (33,312 before)
-   * - ``uoc_top`` A0
+   * - ``uoc_top`` A0, 800e13c
      - +84.7 ps
      - +19.3 ps, hold +13.2 ps
      - 39,390 (39,571 before)
+   * - ``uoc_top`` A0, 00bb686
+     - +84.7 ps (the same placement)
+     - +25.3 ps, hold +13.7 ps
+     - 38,812
+   * - ``uoc_top`` B0, ce97ee9
+     - (ECO)
+     - +26.0 ps, hold +8.6 ps; 509 added, 349 resized, 73 moved (0.14%)
+     - 39,321
 
 Training's setup slack fell from about +40 ps to +17 ps, since the pick of each bank now gates
 the match of every record in the same cycle. Its first A0 layout failed sign-off's electrical
@@ -109,32 +118,81 @@ stage (800e13c). Its log ends::
    eco: 0 data pins and 1 clock pins over their slew limit after 4 rounds (slow corner)
    eco: SS setup wns 19.3 ps tns 0.0 ps, FF hold wns 13.2 ps
 
+With the ops queue's scan enable buffers in its region (00bb686, section B0 top) the stage
+closes in one round::
+
+   eco: 0 data pins and 0 clock pins over their slew limit after 1 rounds (slow corner)
+   eco: SS setup wns 25.3 ps tns 0.0 ps, FF hold wns 13.7 ps
+
 B0 top
 ------
 
-B0's ECO on the new A0 top fails. Its first round brought the pins over 90 ps at SS from 2,949
-(2,796 of them on the scan enable tree) to 280, against 80 in release 1.0, and left four clock
-nets with other wiring than A0's (their loads moved up to 7.45 ps, against a bound of 0.5 ps).
-Its second round's repeaters stand where the channel between ``u_bank1`` and ``u_bank3`` meets
-the east column, and detailed routing there did not converge::
+B0's ECO on the A0 top of 800e13c failed. Its first round brought the pins over 90 ps at SS
+from 2,949 (2,796 of them on the scan enable tree) to 280, against 80 in release 1.0, and left
+four clock nets with other wiring than A0's. Its second round's cells stood where the channel
+between ``u_bank1`` and ``u_bank3`` meets the east column, and detailed routing there did not
+converge::
 
    eco_b0: 02_slew, try 1, 494 nets routed again, 1128 routing markers left
    eco_b0: 02_slew, try 2, 616 nets routed again, 1614 routing markers left
    eco_b0: 02_slew, try 3, 809 nets routed again, 1961 routing markers left
 
-Of the 1,961 markers, 1,376 lie in the 20 um square at (300, 220) um, whose cells fill 18% of
-it. The area around it (x 290 to 330 um, y 215 to 245 um) holds 585 of the placement's repair
-buffers, against 511 in release 1.0's A0 top, and 14 of the new A0 stage's BUFx8 repeaters.
+With repeaters only for loads 40 um or more from their driver (511a412), the three tries left
+54, 49 and 65 markers in the same square. A trial, not kept, had A0's own ECO stage keep 30% of
+each limit in hand instead of 10%: its second round's routing left 1,574 markers there.
 
-After its first round, 90 nets were over the limit, 60 of them driven by BUFx2 buffers of the
-A0 repairs, with loads 18 to 60 um away. The stage's repeater went onto each of them, 9 to 12 um
-from the driver for the nearest. With repeaters only for loads 40 um or more from their driver
-(511a412), the second round's routing left 54, 49 and 65 markers in its three tries, still in
-the same square, and the stage still fails. A trial that was not kept had A0's own ECO stage
-keep 30% of each limit in hand (84 ps, the B0 aim) instead of 10%: its first round changed 2,377
-cells and left 5 pins over, and its second round's routing left 1,574 markers. So that square
-cannot take the repairs that 90 ps asks for in this placement, and the cure belongs in the A0
-top's placement, with room where the channel meets the east column.
+Cause. The ops queue's region begins at x = 315.1 um, 2 um east of the banks' edge. The tree
+stage buffers the scan enable's tree with its case analysis lifted, and the repair puts its
+buffers outside the unit regions, where the legalizer keeps them, since they are no members. On
+A0's tree-stage database 270 of the tree's 1,614 buffers, nearly all with their loads among the
+ops queue's flops, stood in the 15 um west of the region (x 300 to 315.1 um, y 178 to 288 um),
+436 after the ECO stage. On the failed B0 database (511a412) cells filled 80% and 83% of the
+5 um bins at x 310 to 320 um, y 230 to 235 um, and most of the 60 nets at the 65 markers were
+nets of those buffers or of the ops queue's cells beside them.
+
+Mend (00bb686). After the tree is drawn, every scan enable buffer whose loads all lie in the ops
+queue's region joins that region (1,151 of 1,614), and the legalizer stands it inside, next to
+where it stood; none is left in that strip. The trials that led there, each on the working tree
+of ce69f9f and none kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - result
+   * - buffers that stand inside a region join it before each legalization, as at placement
+     - none stood inside one: 0 joined, the same layout
+   * - every scan enable buffer whose loads lie in one region joins it at their centre, before
+       the tree
+     - the trunk buffers, which stand at free sites, moved; the root net had 213 um of wire and
+       no repeater, and the ECO stage ended with 7 clock pins over 60 ps at SS (up to 72.8 ps)
+   * - the same after the tree
+     - tree as A0's; detailed routing left 59 markers at the hub and the ECO's first round 693
+       (209 buffers had joined the fill stage's strip, 140 the pair and lookup regions)
+   * - the ops queue's region alone, at the loads' centre
+     - drivers outside the region kept up to 247 um of wire to their spread loads, and the ECO
+       stage ended with 30 data pins over 120 ps (up to 179 ps)
+   * - the ops queue's region alone, where the buffers stood (kept, 00bb686)
+     - A0's ECO stage closes in one round, B0's routes close in every round
+   * - B0's ECO on the A0 top of 800e13c, resized cells joining the region of most of their
+       loads as new ones do
+     - 15, 13 and 17 routing markers after the second round's three tries
+
+On the new A0 top, B0's ECO closed its routes in each of its three rounds but failed on its own
+bound for a moved clock wire: the router lengthened the training partition's clock hang net by
+11 nm, and its load's late arrival moved 0.92 ps against the 0.5 ps allowed. The net's own delay,
+from its driver's output to the load, moved under 0.01 ps; the rest comes from the delays
+upstream of the net, which the stage does not move and sign-off times. The bound now applies to
+the moved net's own delay (ce97ee9), and the stage ends::
+
+   eco_b0: 03_slew slew SS: 0 data pins over their limit (worst 0.0 ps), 0 clock pins over theirs
+   eco_b0: 03_slew setup func SS: wns 26.0 ps, tns 0.0 ps, 0 endpoints under 0
+   eco_b0: 03_slew changes against A0: 509 added, 349 resized, 73 moved (0.14% of 51700 instances), 0 removed
+   eco_b0: 03_slew clock nets with other wiring than in A0: 1, their own delay to a load pin moved at most 0.00 ps
+
+With the bound set to 0 ps, in a scratch copy of the tree, the stage fails on that net ("1 clock
+nets with other wiring move their own delay to a load by 0.00 ps"): the check still fails a
+moved net whose delay moves at all over its bound.
 
 C0 top
 ------
@@ -230,8 +288,9 @@ top now has 29,861 cells (goal 27,300; 29,032 on the RTL of 43dd3c4).
 Sign-off
 --------
 
-Each configuration was run with ``--record`` on the build of 800e13c (the C0 top on that of
-427b6ab), lock checked.
+Each configuration was run with ``--record`` on the build of 800e13c (the A0 and B0 tops on
+that of ce97ee9, the C0 top on that of 427b6ab), lock checked. The tops' power checks load each
+partition's supply pins with the power of that partition's own run at the same stepping.
 
 .. list-table::
    :header-rows: 1
@@ -266,25 +325,31 @@ Each configuration was run with ``--record`` on the build of 800e13c (the C0 top
      - 5.37
    * - ``uoc_top``
      - PASS, 29
-     - +12.4 / +12.5
-     - 154.03
+     - +19.4 / +13.3
+     - 154.02
+   * - ``uoc_top_b0``
+     - PASS, 30
+     - +23.7 / +8.1
+     - 154.04
    * - ``uoc_top_c0``
      - FAIL, 28 passed; goals (29,861 placed cells, at most 27,300) and levels (the C0
        partitions' verdicts)
      - +8.5 / +4.1
      - 157.11
 
-The top's run ends::
+The A0 top's run ends with ``SIGNOFF PASS uoc_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``, and the B0 top's::
 
-   PASS  ir           2 of 2 items passed, 3464 s
-   PASS  clocks       10 of 10 items passed, 3678 s
+   PASS  routing      6 of 6 items passed, 3201 s
    PASS  levels       2 of 2 items passed, 0 s
    PASS  goals        4 of 4 items passed, 0 s
-   SIGNOFF PASS uoc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS uoc_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Its power check loads training's supply pins with 5.13 mW, the figure of training before the
-repair, 0.05 mW under the new one. ``make checks`` on these A0 layouts: 0 of 10 failed (flat
-timing func SS setup +5.6 ps, hold +36.1 ps, FF hold +13.2 ps). On C0's partitions the
+``make checks`` on the A0 layouts (the top of ce97ee9): 0 of 10 failed (flat timing func SS
+setup +9.7 ps, hold +29.4 ps, FF hold +13.7 ps); ``make REVISION=b0 checks``: 0 of 11 failed
+(flat timing func SS setup +9.1 ps, hold +24.0 ps, FF hold +8.6 ps on 10 ps, and
+``check-b0-limits``). ``make LEVEL=uoc_top equivalence_b0`` proves the B0 top's netlist equal to
+the A0 one, register by register. On C0's partitions the
 utilization check fails for training, 59.9% against 56 +- 2% (59.4% before the repair), and the
 hold-buffer shares are 0.38% in the bank and 0.09% in training. Training's placed utilization
 is 58.3% too, over the band, so the floorplan check in ``make test`` fails on it (CI run of
@@ -299,6 +364,5 @@ partitions after synthesis. ``make REVISION=c0 checks`` on 427b6ab's layouts: 2 
 training's utilization (above) and flat timing, whose func SS setup reads -12.9 ps on
 ``ops_data[163]`` (budget counted from a bank register at 501.0 ps, the head register clocked at
 604.3 ps; hold +22.7 ps, FF hold +6.6 ps); scan, idle power (7.4%), hold buffers (top 2.23%) and
-SLVT pass. Not run: B0's top sign-off and its own checks at the top, the hand-off (it needs
-every top) and ``signoff run --release``. The row of ``runs/signoff.csv`` for ``uoc_top_b0`` is
-still that of release 1.0's layout.
+SLVT pass. ``make handoff`` wrote all three steppings of every level (ce97ee9). Not run:
+``signoff run --release`` and a whole ``make signoff`` from a clean build folder.

@@ -62,36 +62,39 @@ uoc_top,bench_lines_per_kcycle,1000
 uoc_top,bench_load_end_ns,4722
 uoc_top,bench_load_start_ns,274
 uoc_top,bench_lookup_latency_cycles,6
-uoc_top,cell_area_um2,5437.04
+uoc_top,cell_area_um2,5389.98
 uoc_top,core_area_um2,159464
 uoc_top,die_area_um2,159680
 uoc_top,excepted_endpoints,0
 uoc_top,exceptions,2
-uoc_top,hold_slack_ns,0.012499
+uoc_top,hold_slack_ns,0.01329
 uoc_top,period_ns,1.111
-uoc_top,power_mw,154.027
-uoc_top,setup_slack_ns,0.012384
+uoc_top,power_mw,154.02
+uoc_top,setup_slack_ns,0.0194
 uoc_top,synth_cells,13626
 uoc_top,timed_endpoints,32286
-uoc_top,wire_length_um,825158
+uoc_top,wire_length_um,807155
+uoc_top_b0,bench_hot_line_alone_seen_cycles,5
+uoc_top_b0,bench_hot_line_loops_seen_cycles,5
+uoc_top_b0,bench_hot_line_queued_seen_cycles,33
 uoc_top_b0,bench_idle_end_ns,6064
 uoc_top_b0,bench_idle_start_ns,4730
 uoc_top_b0,bench_lines_per_kcycle,1000
 uoc_top_b0,bench_load_end_ns,4722
 uoc_top_b0,bench_load_start_ns,274
 uoc_top_b0,bench_lookup_latency_cycles,6
-uoc_top_b0,cell_area_um2,5622.11
+uoc_top_b0,cell_area_um2,5428.67
 uoc_top_b0,core_area_um2,159464
 uoc_top_b0,die_area_um2,159680
 uoc_top_b0,excepted_endpoints,0
 uoc_top_b0,exceptions,2
-uoc_top_b0,hold_slack_ns,0.007521
+uoc_top_b0,hold_slack_ns,0.00814
 uoc_top_b0,period_ns,1.111
-uoc_top_b0,power_mw,153.882
-uoc_top_b0,setup_slack_ns,0.05664
+uoc_top_b0,power_mw,154.036
+uoc_top_b0,setup_slack_ns,0.023656
 uoc_top_b0,synth_cells,13626
 uoc_top_b0,timed_endpoints,32286
-uoc_top_b0,wire_length_um,847941
+uoc_top_b0,wire_length_um,810835
 uoc_top_c0,bench_hot_line_alone_seen_cycles,5
 uoc_top_c0,bench_hot_line_loops_seen_cycles,5
 uoc_top_c0,bench_hot_line_queued_seen_cycles,33
