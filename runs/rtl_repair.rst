@@ -152,7 +152,8 @@ nets of those buffers or of the ops queue's cells beside them.
 
 Mend (00bb686). After the tree is drawn, every scan enable buffer whose loads all lie in the ops
 queue's region joins that region (1,151 of 1,614), and the legalizer stands it inside, next to
-where it stood; none is left in that strip. The trials that led there, each on the working tree
+where it stood. None of the tree's buffers stands in that strip after the tree stage (0 of
+1,614) or after the ECO stage (0 of 1,730). The trials that led there, each on the working tree
 of ce69f9f and none kept:
 
 .. list-table::
@@ -182,7 +183,7 @@ On the new A0 top, B0's ECO closed its routes in each of its three rounds but fa
 bound for a moved clock wire: the router lengthened the training partition's clock hang net by
 11 nm, and its load's late arrival moved 0.92 ps against the 0.5 ps allowed. The net's own delay,
 from its driver's output to the load, moved under 0.01 ps; the rest comes from the delays
-upstream of the net, which the stage does not move and sign-off times. The bound now applies to
+upstream of the net, whose wires the stage left as they were, and sign-off times them. The bound now applies to
 the moved net's own delay (ce97ee9), and the stage ends::
 
    eco_b0: 03_slew slew SS: 0 data pins over their limit (worst 0.0 ps), 0 clock pins over theirs
