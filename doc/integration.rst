@@ -683,8 +683,8 @@ written beside the C0 partitions' views (every eighth flop, 20 ps edge at the cl
 260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 198.3, 144.8 and 113.9 ps for
 training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.37 mW for C0
 training. The mean register latency written beside the C0 top's view is 529.3, 379.7 and
-294.2 ps at SS, TT and FF; its sign-off power at TT on the workload is 157.11 mW with its
-partitions, and its worst rail drops 1.11% (7.79 mV).
+294.2 ps at SS, TT and FF; its sign-off power at TT on the workload is 160.60 mW with its C0
+partitions, and its worst rail drops 1.14% (7.98 mV).
 
 Hand-off
 --------

@@ -289,8 +289,8 @@ top now has 29,861 cells (goal 27,300; 29,032 on the RTL of 43dd3c4).
 Sign-off
 --------
 
-Each configuration was run with ``--record`` on the build of 800e13c (the A0 and B0 tops on
-that of ce97ee9, the C0 top on that of 427b6ab), lock checked. The tops' power checks load each
+Each configuration was run with ``--record`` on the build of 800e13c (the tops on that of
+ce97ee9, where the C0 top rebuilt 427b6ab's final DEF byte for byte), lock checked. The tops' power checks load each
 partition's supply pins with the power of that partition's own run at the same stepping.
 
 .. list-table::
@@ -336,7 +336,7 @@ partition's supply pins with the power of that partition's own run at the same s
      - FAIL, 28 passed; goals (29,861 placed cells, at most 27,300) and levels (the C0
        partitions' verdicts)
      - +8.5 / +4.1
-     - 157.11
+     - 160.60
 
 The A0 top's run ends with ``SIGNOFF PASS uoc_top: 29 passed; not applicable: frozen, antenna,
 rebuilt, faults, record``, and the B0 top's::

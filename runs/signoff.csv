@@ -111,7 +111,7 @@ uoc_top_c0,excepted_endpoints,0
 uoc_top_c0,exceptions,2
 uoc_top_c0,hold_slack_ns,0.004079
 uoc_top_c0,period_ns,1.111
-uoc_top_c0,power_mw,157.112
+uoc_top_c0,power_mw,160.602
 uoc_top_c0,setup_slack_ns,0.008496
 uoc_top_c0,synth_cells,13626
 uoc_top_c0,timed_endpoints,32286
