@@ -227,6 +227,9 @@ module uoc_tb;
   localparam longint UPDATE_SEEN_CYCLES = 35;
   localparam int LINE_AGE = uoc_pkg::LINE_AGE_LIMIT;
   localparam int LONE_SPACING = ((LINE_AGE + int'(UPDATE_SEEN_CYCLES)) / 2) * 2 + 5;
+  // records of each line in the paired cases: at most 108, six to each of the 18 confidences,
+  // so that none reaches 7 and their sum counts the records applied
+  localparam int PAIRED_RECORDS = 100;
 
   bench_random rng;
 
@@ -2299,7 +2302,8 @@ module uoc_tb;
 
   // Two lines of different banks, one record a cycle in turn: each record's entry closes at the
   // next edge, when the other line is named. Then one line with a record every fifth cycle, whose
-  // entry closes by age each time. Both lines are looked up every third cycle throughout.
+  // entry closes by age each time. Both lines are looked up every third cycle throughout. The
+  // last cases retire two lines in one cycle, in program order by lane.
   task automatic test_hot_lines();
     hot_line_t first;
     hot_line_t second;
@@ -2421,6 +2425,98 @@ module uoc_tb;
     wait_quiet(2);
     check_hot_line(first, "sixteen lines of one bank", worst);
     $display("FIGURE hot_line_queued_seen_cycles %0d", worst);
+    worst = 0;
+
+    // Two lines retiring in one cycle, A in lane 0 and B in lane 1 of every edge. A's entry
+    // closes at the edge of its record, since B's record is later in the same cycle, and B's at
+    // the next edge, when A's record names another line. The last B entry closes by age.
+    hot_line_fill(first, 4 * random_below(64) + 1, 7000 + random_below(1000));
+    hot_line_fill(second, 4 * random_below(64) + 3, 8000 + random_below(1000));
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    void'(where(second.addr, second.set, second.way));
+    for (int cycle = 0; cycle < PAIRED_RECORDS + UPDATE_SEEN_CYCLES + 8; cycle++) begin
+      if (cycle < PAIRED_RECORDS) begin
+        records = '0;
+        records[15:0] = hot_record(first);
+        records[31:16] = hot_record(second);
+        retire(8'h03, records, 8'h03);
+        first.record_edge.push_back(edge_index + 1);
+        first.close_edge.push_back(edge_index + 1);
+        second.record_edge.push_back(edge_index + 1);
+        second.close_edge.push_back(edge_index + (cycle == PAIRED_RECORDS - 1 ? 1 + LINE_AGE : 2));
+      end
+      paired_probe(cycle, first, second);
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "two lines in lanes 0 and 1", worst);
+    check_hot_line(second, "two lines in lanes 0 and 1", worst);
+
+    // A, B, A in lanes 0 to 2 of every edge, both lines in one bank: B's record closes A's entry
+    // and A's second record merges into it closed, and that record closes B's entry, so both
+    // entries close at the edge of their records.
+    hot_line_fill(first, 4 * random_below(64) + 2, 7000 + random_below(1000));
+    hot_line_fill(second, 4 * random_below(64) + 2, 8000 + random_below(1000));
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    void'(where(second.addr, second.set, second.way));
+    for (int cycle = 0; cycle < PAIRED_RECORDS / 2 + UPDATE_SEEN_CYCLES + 8; cycle++) begin
+      if (cycle < PAIRED_RECORDS / 2) begin
+        records = '0;
+        records[15:0] = hot_record(first);
+        records[31:16] = hot_record(second);
+        records[47:32] = hot_record(first);
+        retire(8'h07, records, 8'h07);
+        for (int copy = 0; copy < 2; copy++) begin
+          first.record_edge.push_back(edge_index + 1);
+          first.close_edge.push_back(edge_index + 1);
+        end
+        second.record_edge.push_back(edge_index + 1);
+        second.close_edge.push_back(edge_index + 1);
+      end
+      paired_probe(cycle, first, second);
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "A, B, A in lanes 0 to 2", worst);
+    check_hot_line(second, "A, B, A in lanes 0 to 2", worst);
+
+    // A in lane 0 and B in lane 1 at every fourth edge: B's entry closes four edges after its
+    // record, by A's next record or by age, whichever the limit makes first.
+    hot_line_fill(first, 4 * random_below(64), 7000 + random_below(1000));
+    hot_line_fill(second, 4 * random_below(64) + 1, 8000 + random_below(1000));
+    wait_quiet(2);
+    void'(where(first.addr, first.set, first.way));
+    void'(where(second.addr, second.set, second.way));
+    for (int cycle = 0; cycle < 4 * PAIRED_RECORDS + UPDATE_SEEN_CYCLES + 8; cycle++) begin
+      if (cycle < 4 * PAIRED_RECORDS && cycle % 4 == 0) begin
+        records = '0;
+        records[15:0] = hot_record(first);
+        records[31:16] = hot_record(second);
+        retire(8'h03, records, 8'h03);
+        first.record_edge.push_back(edge_index + 1);
+        first.close_edge.push_back(edge_index + 1);
+        second.record_edge.push_back(edge_index + 1);
+        second.close_edge.push_back(edge_index + 1 + (LINE_AGE < 4 ? LINE_AGE : 4));
+      end
+      paired_probe(cycle, first, second);
+      tick();
+    end
+    wait_quiet(2);
+    check_hot_line(first, "two lines in lanes 0 and 1 every fourth edge", worst);
+    check_hot_line(second, "two lines in lanes 0 and 1 every fourth edge", worst);
+    $display("FIGURE hot_line_paired_seen_cycles %0d", worst);
+  endtask
+
+  // a lookup at every other edge, of the two lines in turn
+  task automatic paired_probe(int cycle, ref hot_line_t first, ref hot_line_t second);
+    if (cycle % 4 == 0) begin
+      first.probes.push_back(probe(first.addr));
+    end
+    else if (cycle % 4 == 2) begin
+      second.probes.push_back(probe(second.addr));
+    end
   endtask
 
   task automatic test_confidence();
