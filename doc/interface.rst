@@ -326,15 +326,17 @@ them, plus occupied entries equal ``WRITE_BUFFER_DEPTH``.
 Training
 --------
 
-The training partition samples the eight record lanes at every edge. Valid records with a used
-slot and predictor are merged by line (set and way) into a line table of 16 entries. A line's
-entry is closed when a later record names another line, or when no record has named it for four
-cycles. A record of a line whose entry is closed and not yet sent merges into it, and the entry
-stays closed. A closed entry is sent as one update to its bank when that bank's lane is free and
-a credit is held. A closed entry that finds no credit is dropped. An update is seen by lookups at
-most 35 cycles after its entry closes, unless it is dropped. A record that finds no free table entry
-and no entry of its line is dropped. Each dropped record and each dropped update adds one to
-``perf_drop_count``. While training is disabled, records are ignored and not counted.
+The training partition samples the eight record lanes at every edge. Valid records with a used slot
+and predictor are merged by line (set and way) into a line table of 16 entries. A line's entry is
+closed when a later record names another line, or when no record has named it for four cycles. A
+record of a line whose entry is closed and not yet sent merges into it, and the entry stays closed,
+except at the edge that picks that entry to be sent and the edge that sends it: a record placed at
+either takes a new entry, and with no free entry it is dropped. A closed entry is sent as one
+update to its bank when that bank's lane is free and a credit is held. A closed entry that finds no
+credit is dropped. An update is seen by lookups at most 35 cycles after its entry closes, unless it
+is dropped. A record that finds no free table entry and no entry of its line is dropped. Each
+dropped record and each dropped update adds one to ``perf_drop_count``. While training is disabled,
+records are ignored and not counted.
 
 Orders and outcomes where requests meet
 ---------------------------------------

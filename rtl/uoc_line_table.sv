@@ -10,7 +10,8 @@ module uoc_line_table
   input  logic [LANES-1:0][9:0]               record_key,
   input  logic [LANES-1:0]                    lead_valid,
   input  logic [LANES-1:0][9:0]               lead_key,
-  input  logic [LANES-1:0]                    lead_newest,
+  input  logic [LANES-1:0]                    lead_tail,
+  input  logic [LANES-1:0]                    lead_alone,
   input  logic [LANES-1:0][LANES-1:0]         lead_member,
   input  logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta,
   output logic [LANES-1:0]                    dropped,
@@ -224,7 +225,8 @@ module uoc_line_table
   logic [ENTRIES-1:0][LANES-1:0] select;
   logic [ENTRIES-1:0]            merging;
   logic [ENTRIES-1:0]            taken;
-  logic [ENTRIES-1:0]            newest_entry;
+  logic [ENTRIES-1:0]            opens;
+  logic [ENTRIES-1:0]            stays_open;
   logic [ENTRIES-1:0][9:0]       taken_key;
 
   always_comb begin
@@ -240,14 +242,17 @@ module uoc_line_table
           taken_key[i] = taken_key[i] | lead_key[k];
         end
       end
-      newest_entry[i] = |(select[i] & lead_newest);
+      opens[i] = |(select[i] & lead_tail);
+      stays_open[i] = |(select[i] & lead_alone);
     end
   end
 
   // open entry and age
-  // Only the line of the newest record is open, and only if its entry was open or is new: a
-  // record that merges into a closed entry leaves it closed. An entry closes when a later record
-  // names another line, or after LINE_AGE_LIMIT cycles with no record at all.
+  // Records are in program order by lane. A new entry is open after the cycle if no later
+  // record of the cycle names another line, and an open entry stays open only if every record
+  // of the cycle names its line; a record that merges into a closed entry leaves it closed. So
+  // an entry closes when a later record names another line, or after LINE_AGE_LIMIT cycles with
+  // no record at all.
   logic any_lead;
   logic expire;
 
@@ -264,7 +269,7 @@ module uoc_line_table
       entry_valid <= (entry_valid & ~sending) | taken;
       select_q <= select;
       if (any_lead) begin
-        entry_open <= newest_entry & (entry_open | taken);
+        entry_open <= (entry_open & stays_open) | (taken & opens);
         age <= '0;
       end else if (expire) begin
         entry_open <= '0;

@@ -69,7 +69,8 @@ module uoc_train
   logic [LANES-1:0][9:0]               record_key;
   logic [LANES-1:0]                    lead_valid;
   logic [LANES-1:0][9:0]               lead_key;
-  logic [LANES-1:0]                    lead_newest;
+  logic [LANES-1:0]                    lead_tail;
+  logic [LANES-1:0]                    lead_alone;
   logic [LANES-1:0][LANES-1:0]         lead_member;
   logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta;
   logic [LANES-1:0]                    dropped;
@@ -94,7 +95,8 @@ module uoc_train
     .record(record_q),
     .lead_valid(lead_valid),
     .lead_key(lead_key),
-    .lead_newest(lead_newest),
+    .lead_tail(lead_tail),
+    .lead_alone(lead_alone),
     .lead_member(lead_member),
     .lead_delta(lead_delta)
   );
@@ -129,7 +131,8 @@ module uoc_train
     .record_key(record_key),
     .lead_valid(lead_valid),
     .lead_key(lead_key),
-    .lead_newest(lead_newest),
+    .lead_tail(lead_tail),
+    .lead_alone(lead_alone),
     .lead_member(lead_member),
     .lead_delta(lead_delta),
     .dropped(dropped),

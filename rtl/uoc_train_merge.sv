@@ -9,7 +9,8 @@ module uoc_train_merge
   input  logic [LANES-1:0][15:0]              record,
   output logic [LANES-1:0]                    lead_valid,
   output logic [LANES-1:0][9:0]               lead_key,
-  output logic [LANES-1:0]                    lead_newest,
+  output logic [LANES-1:0]                    lead_tail,
+  output logic [LANES-1:0]                    lead_alone,
   output logic [LANES-1:0][LANES-1:0]         lead_member,
   output logic [LANES-1:0][DELTA_BITS-1:0]    lead_delta
 );
@@ -22,7 +23,6 @@ module uoc_train_merge
   logic [LANES-1:0][1:0]        predictor;
   logic [LANES-1:0][FIELDS-1:0] field;
   logic [LANES-1:0]             leader;
-  logic [LANES-1:0]             last;
 
   // record fields
   for (genvar lane = 0; lane < LANES; lane++) begin : g_decode
@@ -50,23 +50,12 @@ module uoc_train_merge
     end
   end
 
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      last[j] = used[j];
-      for (int later = j + 1; later < LANES; later++) begin
-        if (used[later]) begin
-          last[j] = 1'b0;
-        end
-      end
-    end
-  end
-
   // stage 1 register
   // lead_member[k][j] marks the lanes j of leader k's line. Only the later lanes are stored,
   // because a leader always belongs to its own line and never to an earlier lane's.
   logic [LANES-1:0][FIELDS-1:0] field_q;
   logic [LANES-1:0]             outcome_q;
-  logic [LANES-1:0]             last_q;
+  logic [LANES-1:0]             used_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,7 +67,7 @@ module uoc_train_merge
 
   always_ff @(posedge clk) begin
     if (|used) begin
-      last_q <= last;
+      used_q <= used;
     end
   end
 
@@ -107,7 +96,11 @@ module uoc_train_merge
       end
     end
 
-    assign lead_newest[lane] = |(lead_member[lane] & last_q);
+    // Records are in program order by lane. lead_tail: no record after the leader names another
+    // line, so the line's entry is open after the cycle if it is new. lead_alone: every record
+    // of the cycle names the leader's line, so an open entry of that line stays open.
+    assign lead_tail[lane] = (used_q & ~lead_member[lane]) >> lane == '0;
+    assign lead_alone[lane] = (used_q & ~lead_member[lane]) == '0;
   end
 
   // merged pairs of each leader
