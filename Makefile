@@ -167,13 +167,16 @@ $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 
 # every level of the three revisions to GDS, then sign-off and the own checks
 # A0 is built first, the B0 ECO then runs on each level's A0 layout, and C0 is built anew
-# (LEVEL_c0). Every step runs even after a failure, so that one run shows all that fails. A
-# top-level sign-off run peaks at about 22 GB, so the top's runs go one after another, never
-# side by side. The partitions' runs (A0, B0 and C0 for each partition, the two partitions side
-# by side, 5 to 8 GB each) go on beside the top's A0 build; the top's runs read the partitions'
-# reports and start once those are done. The top's A0 run goes on beside the top's B0 and C0
-# builds, and its B0 and C0 runs follow it. Each run's output goes to a log. SIGNOFF_ARGS goes
-# to every run (--record, or --release).
+# (LEVEL_c0). Every step runs even after a failure, so that one run shows all that fails. The
+# builds that do not read each other's results go side by side, each at THREADS threads: each
+# partition's A0 build with its B0 ECO, and each partition's C0 build (four at once), then the
+# top's A0 and C0 builds. A top-level sign-off run peaks at about 22 GB, so the top's runs go one
+# after another, never side by side. The partitions' runs (A0, B0 and C0 for each partition, the
+# two partitions side by side, 5 to 8 GB each) go on beside the top's builds; the top's runs read
+# the partitions' reports and start once those are done. The top's B0 ECO goes on beside its A0
+# run, and once the builds are done the own checks, the B0 proofs and the hand-off go on beside
+# the top's runs. Each build's and run's output goes to a log in build/signoff. SIGNOFF_ARGS
+# goes to every run (--record, or --release).
 .PHONY: signoff handoff
 SIGNOFF_PARTITIONS := uoc_bank uoc_train
 SIGNOFF_REVISIONS := a0 b0 c0
@@ -184,41 +187,67 @@ define signoff_level
 	    > build/signoff/$(call signoff_name,$(1),$(2)).log 2>&1; \
 	  echo $$? > build/signoff/$(call signoff_name,$(1),$(2)).status; }
 endef
+# $(1) name of a step, $(2) its command, run in the background; its pid joins $$steps
+define signoff_step
+	{ $(2) > build/signoff/step_$(1).log 2>&1; echo $$? > build/signoff/step_$(1).status; } & steps="$$steps $$!";
+endef
+# waits for the steps started, and counts and shows those that failed
+define signoff_steps_done
+	wait $$steps; steps=""; \
+	for step in $(1); do \
+	  [ "$$(cat build/signoff/step_$$step.status 2>/dev/null)" = 0 ] && continue; \
+	  failed=$$((failed + 1)); echo "signoff: step $$step failed"; tail -20 build/signoff/step_$$step.log; \
+	done;
+endef
 SIGNOFF_RUNS := $(foreach revision,$(SIGNOFF_REVISIONS),$(foreach level,$(SIGNOFF_PARTITIONS) uoc_top,$(call signoff_name,$(level),$(revision))))
+SIGNOFF_CHECKS := $(foreach revision,$(SIGNOFF_REVISIONS),checks_$(revision)) $(foreach level,$(LEVELS),equivalence_b0_$(level)) handoff
 signoff:
-	@failed=0; mkdir -p build/signoff; rm -f build/signoff/*.status; \
-	for level in $(SIGNOFF_PARTITIONS); do \
-	  $(MAKE) LEVEL=$$level final || failed=$$((failed + 1)); \
-	  $(MAKE) LEVEL=$$level eco_b0 || failed=$$((failed + 1)); \
-	  $(MAKE) LEVEL=$${level}_c0 final || failed=$$((failed + 1)); \
-	done; \
+	@failed=0; steps=""; mkdir -p build/signoff; rm -f build/signoff/*.status; \
+	echo "signoff: partition builds started $$(date -u +%H:%M)"; \
+	$(foreach level,$(SIGNOFF_PARTITIONS),$(call signoff_step,$(level),$(MAKE) LEVEL=$(level) final eco_b0) \
+	  $(call signoff_step,$(level)_c0,$(MAKE) LEVEL=$(level)_c0 final)) \
+	$(call signoff_steps_done,$(foreach level,$(SIGNOFF_PARTITIONS),$(level) $(level)_c0)) \
+	echo "signoff: partition runs and top builds started $$(date -u +%H:%M)"; \
 	partition_runs=""; \
 	$(foreach level,$(SIGNOFF_PARTITIONS),{ $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_level,$(level),$(revision));) } & partition_runs="$$partition_runs $$!"; ) \
-	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
+	$(call signoff_step,uoc_top_c0,$(MAKE) LEVEL=uoc_top_c0 PARTITION_VIEWS=final_views final) \
+	c0_steps=$$steps; steps=""; \
+	$(call signoff_step,uoc_top,$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final) \
+	$(call signoff_steps_done,uoc_top) \
 	wait $$partition_runs; \
 	echo "signoff: uoc_top A0 run started $$(date -u +%H:%M)"; \
 	{ $(call signoff_level,uoc_top,a0); } & top_run=$$!; \
-	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views eco_b0 || failed=$$((failed + 1)); \
-	$(MAKE) LEVEL=uoc_top_c0 PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
+	steps=$$c0_steps; \
+	$(call signoff_step,uoc_top_b0,$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views eco_b0) \
+	$(call signoff_steps_done,uoc_top_c0 uoc_top_b0) \
+	echo "signoff: own checks, proofs and hand-off started $$(date -u +%H:%M)"; \
+	{ for revision in $(SIGNOFF_REVISIONS); do \
+	    $(MAKE) REVISION=$$revision checks > build/signoff/step_checks_$$revision.log 2>&1; \
+	    echo $$? > build/signoff/step_checks_$$revision.status; \
+	  done; \
+	  for level in $(LEVELS); do \
+	    $(MAKE) -s LEVEL=$$level equivalence_b0 > build/signoff/step_equivalence_b0_$$level.log 2>&1; \
+	    echo $$? > build/signoff/step_equivalence_b0_$$level.status; \
+	  done; \
+	  $(MAKE) handoff > build/signoff/step_handoff.log 2>&1; echo $$? > build/signoff/step_handoff.status; \
+	} & steps=$$!; \
 	wait $$top_run; \
 	echo "signoff: uoc_top B0 run started $$(date -u +%H:%M)"; \
 	$(call signoff_level,uoc_top,b0); \
 	echo "signoff: uoc_top C0 run started $$(date -u +%H:%M)"; \
 	$(call signoff_level,uoc_top,c0); \
+	$(call signoff_steps_done,$(SIGNOFF_CHECKS)) \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "$$step: $$(tail -1 build/signoff/step_$$step.log)"; \
+	done; \
 	for run in $(SIGNOFF_RUNS); do \
 	  cat build/signoff/$$run.log; \
 	  [ "$$(cat build/signoff/$$run.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
-	for revision in $(SIGNOFF_REVISIONS); do \
-	  $(MAKE) REVISION=$$revision checks || failed=$$((failed + 1)); \
-	done; \
-	for level in $(LEVELS); do \
-	  $(MAKE) -s LEVEL=$$level equivalence_b0 || failed=$$((failed + 1)); \
-	done; \
-	$(MAKE) handoff || failed=$$((failed + 1)); \
 	for run in $(SIGNOFF_RUNS); do \
 	  echo "$$run: $$(tail -1 build/signoff/$$run.log)"; \
 	done; \
+	echo "signoff: ended $$(date -u +%H:%M)"; \
 	echo "signoff: $$failed steps failed"; \
 	[ $$failed -eq 0 ]
 
