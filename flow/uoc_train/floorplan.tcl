@@ -1,19 +1,13 @@
 set block [ord::get_db_block]
 
 # outline
-# The utilization target holds for the placed layout. The scan swap takes larger flops and
-# placement adds buffers, which grew the cells by a quarter at the first placement of this
-# partition, so the outline is sized for that growth. The taps that the next step adds take
-# about 0.4% of the core.
-set utilization 0.56
-set growth 1.25
-set tap_share 0.004
-set core_area [expr {$CELL_AREA_UM2 * $growth / ($utilization - $tap_share)}]
-
-# The height is a whole number of row pairs and the width twice the height.
-set grid 0.54
-set height [expr {round(sqrt($core_area / 2.0) / $grid) * $grid}]
-set width [expr {2.0 * $height}]
+# The outline is the plan's, 128.52 x 64.26 um (width twice the height, a whole number of row
+# pairs), which the top's floorplan and the locked goal hold. It was sized at the first
+# placement of this partition for 56% placed utilization, from the synthesized cell area, a
+# growth of a quarter for the scan swap and placement buffers, and 0.4% of the core for taps,
+# and is held, since sized from each netlist it would move with every change of the RTL.
+set width 128.52
+set height 64.26
 puts [format "floorplan: training outline %.2f x %.2f um" $width $height]
 
 # The rows stop two rows short of the pin edge. The power grid leaves its M5 straps out of the
