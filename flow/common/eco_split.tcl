@@ -15,6 +15,26 @@ proc in_block {block x y} {
   return 0
 }
 
+# The nearest point (dbu) that a row of sites covers. Beside a block's halo there are no rows,
+# and a repeater put there is legalized to the nearest free site outside every region, which at
+# the C0 top's north edge was its driver's end of the wire, 44 um away (round after round).
+proc on_row {block x y} {
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set px [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+    if {$distance == 0} {
+      break
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 # Repeaters halfway along long two-pin data nets over their slew limit (see repair_round);
 # returns how many were put in.
 proc split_violating_nets {block} {
@@ -81,7 +101,7 @@ proc split_violating_nets {block} {
     if {$where eq ""} {
       continue
     }
-    lassign $where x y
+    lassign [on_row $block {*}$where] x y
     set repeater [insert_buffer -buffer_cell $::eco_split_cell -load_pins [list $name] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_split -net_name eco_split]
