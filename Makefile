@@ -253,40 +253,47 @@ signoff:
 
 # hand-off of the three revisions: for each level GDS, LEF, Liberty a corner, netlist,
 # parasitics a corner, constraints a mode and the clock latencies; for B0 also the ECO's
-# scripts, patches and its changes against A0.
+# scripts, patches and its changes against A0. Every step runs even after a failure: a level
+# with no final layout is left out, and the target fails on it.
 HANDOFF_DIR := build/handoff
 handoff:
-	$(MAKE) LEVEL=uoc_bank final eco_b0
-	$(MAKE) LEVEL=uoc_train final eco_b0
-	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final eco_b0
-	$(MAKE) LEVEL=uoc_bank_c0 final
-	$(MAKE) LEVEL=uoc_train_c0 final
-	$(MAKE) LEVEL=uoc_top_c0 PARTITION_VIEWS=final_views final
-	@rm -rf $(HANDOFF_DIR)
-	@for revision in a0 b0 c0; do \
+	@failed=0; \
+	$(MAKE) LEVEL=uoc_bank final eco_b0 || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_train final eco_b0 || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_top PARTITION_VIEWS=final_views final eco_b0 || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_bank_c0 final || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_train_c0 final || failed=$$((failed + 1)); \
+	$(MAKE) LEVEL=uoc_top_c0 PARTITION_VIEWS=final_views final || failed=$$((failed + 1)); \
+	rm -rf $(HANDOFF_DIR); \
+	for revision in a0 b0 c0; do \
 	  for level in $(LEVELS); do \
 	    case $$revision in \
 	      a0) src=build/$$level; sdc=constraints/$$level ;; \
 	      b0) src=build/$${level}_b0; sdc=$$src/$$level ;; \
 	      c0) src=build/$${level}_c0; sdc=constraints/$${level}_c0 ;; \
 	    esac; \
+	    if [ ! -f $$src/final.gds ] || [ ! -f $$src/final_views/$$level.lef ]; then \
+	      echo "handoff: $$revision $$level has no final layout and is left out"; failed=$$((failed + 1)); continue; \
+	    fi; \
 	    out=$(HANDOFF_DIR)/$$revision/$$level; mkdir -p $$out; \
-	    cp $$src/final.gds $$out/$$level.gds; \
-	    cp $$src/final.v $$out/$$level.v; \
-	    for corner in $(FINAL_VIEW_CORNERS); do cp $$src/final_views/$${level}_$$corner.spef $$out/; done; \
-	    cp $$src/final_views/$$level.lef $$src/final_views/$${level}_*.lib $$out/; \
-	    cp $$src/final_views/$${level}_*.latency $$out/; \
-	    cp $$sdc.func.sdc $$out/$$level.func.sdc; cp $$sdc.shift.sdc $$out/$$level.shift.sdc; \
+	    { cp $$src/final.gds $$out/$$level.gds && cp $$src/final.v $$out/$$level.v \
+	      && cp $(foreach corner,$(FINAL_VIEW_CORNERS),$$src/final_views/$${level}_$(corner).spef) $$out/ \
+	      && cp $$src/final_views/$$level.lef $$src/final_views/$${level}_*.lib $$out/ \
+	      && cp $$src/final_views/$${level}_*.latency $$out/ \
+	      && cp $$sdc.func.sdc $$out/$$level.func.sdc && cp $$sdc.shift.sdc $$out/$$level.shift.sdc; } \
+	      || { echo "handoff: $$revision $$level is incomplete"; failed=$$((failed + 1)); }; \
 	  done; \
-	done
-	@mkdir -p $(HANDOFF_DIR)/b0/eco
-	@cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl tools/route_options.tcl $(HANDOFF_DIR)/b0/eco/
-	@for level in $(LEVELS); do \
-	  cp flow/$$level/eco_b0_settings.tcl $(HANDOFF_DIR)/b0/eco/$${level}_eco_b0_settings.tcl; \
-	  python3 scripts/check_eco_changes.py build/$$level/final.def build/$${level}_b0/final.def \
-	    > $(HANDOFF_DIR)/b0/eco/$${level}_changes.txt || exit 1; \
-	done
-	@ls -R $(HANDOFF_DIR)
+	done; \
+	mkdir -p $(HANDOFF_DIR)/b0/eco; \
+	cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl tools/route_options.tcl $(HANDOFF_DIR)/b0/eco/ || failed=$$((failed + 1)); \
+	for level in $(LEVELS); do \
+	  cp flow/$$level/eco_b0_settings.tcl $(HANDOFF_DIR)/b0/eco/$${level}_eco_b0_settings.tcl \
+	    && python3 scripts/check_eco_changes.py build/$$level/final.def build/$${level}_b0/final.def \
+	      > $(HANDOFF_DIR)/b0/eco/$${level}_changes.txt || failed=$$((failed + 1)); \
+	done; \
+	ls -R $(HANDOFF_DIR); \
+	echo "handoff: $$failed steps failed"; \
+	[ $$failed -eq 0 ]
 
 # A release is judged in a clone of the commit that stands beside this working tree, so that
 # sign-off's lock check finds the locked files, with an empty build folder: one make signoff with
