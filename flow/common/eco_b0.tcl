@@ -597,6 +597,7 @@ proc join_regions {insts} {
 # the repair of the round. Nets of more than eco_b0_repeater_loads loads are left to the
 # repair. Returns the number of buffers put in.
 set repeaters {}
+set left_nets {}
 proc split_long_nets {} {
   global block corners clock_nets eco_b0_repeater eco_b0_repeater_loads repeaters
   set nets {}
@@ -641,6 +642,23 @@ proc split_long_nets {} {
     # detailed routing there stopped with 1,961 markers.
     set reach [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 / $dbu}]
     if {[info exists ::eco_b0_repeater_reach] && 2.0 * $reach < $::eco_b0_repeater_reach} {
+      # A level that sets eco_b0_near_driver has a buffer of less drive that drives such a net
+      # take that cell once a round's repair has left the net over its limit, since the repair
+      # judges on global routes: at the top a BUFx2 driving 57 um to two loads read 92 ps on the
+      # extracted wires after eight rounds, each of which put one more buffer at its far load.
+      # Sized in the first round, 15 such drivers moved five clock wires by up to 1.18 ps.
+      set inst [[lindex $driver 0] getInst]
+      set master [[$inst getMaster] getName]
+      set again [dict exists $::left_nets $net_name]
+      dict set ::left_nets $net_name 1
+      if {[info exists ::eco_b0_near_driver] && $again && ![$inst isDoNotTouch]
+          && [regexp {^BUFx(\d+)} $master -> drive] && [regexp {^BUFx(\d+)} $::eco_b0_near_driver -> aim]
+          && $drive < $aim} {
+        $inst swapMaster [[ord::get_db] findMaster $::eco_b0_near_driver]
+        puts [format "eco_b0: net %s over its slew limit has its loads %.1f um from its driver, %s sized from %s to %s" \
+          $net_name [expr {2.0 * $reach}] [$inst getName] $master $::eco_b0_near_driver]
+        continue
+      }
       puts [format "eco_b0: net %s over its slew limit has its loads %.1f um from its driver, left to the repair" \
         $net_name [expr {2.0 * $reach}]]
       continue

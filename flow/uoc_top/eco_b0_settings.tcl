@@ -15,6 +15,8 @@ set eco_b0_repeater_loads 4
 # Least distance from the driver to the centre of the loads, in um, for a repeater; nearer
 # loads are left to the repair, which sizes the driver.
 set eco_b0_repeater_reach 40
+# A buffer of less drive that drives such a nearer net over its limit takes this cell.
+set eco_b0_near_driver BUFx4f_ASAP7_75t_R
 # Classes of the slew counts ahead of the units, each a name and patterns on net, cell and pin
 # names: the spine takes the banks' responses and their steering, the fill bus the stage that
 # fans out to all four banks, then the ops queue.
