@@ -346,8 +346,8 @@ TEST_STEPS := \
 
 # Listed misses, each a step and the only check line that it may fail on; the README lists them
 # with their reasons. Such a step that fails on that line alone counts as a listed miss, and any
-# other failure of it fails the test. C0 training's placed utilization is 58.3% since the line
-# table's repair, over the plan's band of 56 +- 2%.
+# other failure of it fails the test. C0 training's placed utilization is 58.6%, over the
+# plan's band of 56 +- 2%.
 TEST_MISSES := "$(MAKE) LEVEL=uoc_train_c0 check_floorplan" "FAIL utilization "
 
 test:
