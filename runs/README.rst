@@ -540,3 +540,124 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - 39,321
      - 5,428.7
      - RTL repair
+   * - ``uoc_train`` A0
+     - clean build of 2da566a
+     - to GDS with the outline sized from the netlist, 129.60 x 64.80 um; sign-off FAIL on its goal (die area 8,398.1 um2)
+     - 19.2
+     - 0
+     - 10.0
+     - not read
+     - 0
+     - not read
+     - not read
+     - Line table: two lines in one cycle
+   * - ``uoc_top`` A0
+     - clean build of 2da566a
+     - on that training: the tree stage hangs the training clock pin 400 um from it (registers 112 ps after the top's); the ECO stage fails with 5,850 markers
+     - -126.5 (tree stage)
+     - -0.464 (tree stage)
+     - 11.0 (tree stage)
+     - not read
+     - 5,850
+     - not read
+     - not read
+     - Line table: two lines in one cycle
+   * - ``uoc_top_c0``
+     - clean build of 2da566a
+     - on that training: the ECO stage fails on one pin at 96.3 ps after five rounds
+     - 40.5 (routing stage)
+     - 0
+     - 6.4 (FF, ECO stage)
+     - not read
+     - 0
+     - not read
+     - not read
+     - Line table: two lines in one cycle
+   * - ``uoc_top`` B0
+     - working tree of f61784a
+     - ECO on the A0 top of this RTL: one pin at 92.3 ps against 85.5 ps after eight rounds; not kept
+     - 41.8 (ECO stage)
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - Line table: two lines in one cycle
+   * - ``uoc_top`` B0
+     - working tree of f61784a
+     - the same with near drivers sized in the first round: five clock nets rewired by up to 1.18 ps; not kept
+     - 45.9 (ECO stage)
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - Line table: two lines in one cycle
+   * - ``uoc_train`` A0
+     - 59f860c
+     - clean make signoff; sign-off PASS, 27 checks; own utilization check 58.2% (miss)
+     - 16.0
+     - 0
+     - 15.0
+     - not read
+     - 0
+     - 36,599
+     - 4,731.1
+     - Line table: two lines in one cycle
+   * - ``uoc_train`` B0
+     - 59f860c
+     - clean make signoff; ECO on that A0; sign-off PASS, 28 checks
+     - 16.0
+     - 0
+     - 9.9 (on 10 ps)
+     - not read
+     - 0
+     - 36,606
+     - 4,731.7
+     - Line table: two lines in one cycle
+   * - ``uoc_train_c0``
+     - 59f860c
+     - clean make signoff; sign-off OPEN on placed cells (38,555)
+     - 36.3
+     - 0
+     - 3.3 (on 10 ps)
+     - not read
+     - 0
+     - 38,555
+     - 4,978.0
+     - Line table: two lines in one cycle
+   * - ``uoc_top`` A0
+     - 59f860c
+     - clean make signoff; ECO in one round; sign-off PASS, 29 checks
+     - 44.9
+     - 0
+     - 13.2
+     - not read
+     - 0
+     - 39,548
+     - 5,391.3
+     - Line table: two lines in one cycle
+   * - ``uoc_top`` B0
+     - 59f860c
+     - clean make signoff; ECO in three rounds (578 added, 372 resized, 93 moved); sign-off FAIL on electrical (one pin at 91.8 ps)
+     - 41.1
+     - 0
+     - 8.3 (on 10 ps)
+     - not read
+     - 0
+     - 40,126
+     - 5,435.3
+     - Line table: two lines in one cycle
+   * - ``uoc_top_c0``
+     - 59f860c
+     - clean make signoff; routing stage -164.4 ps on global routes and 33 markers at the hub; the ECO stage fails with 717 markers, no layout
+     - -164.4 (routing stage)
+     - not read
+     - 9.6 (routing stage)
+     - not read
+     - 717
+     - not read
+     - not read
+     - Line table: two lines in one cycle
