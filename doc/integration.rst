@@ -7,10 +7,11 @@ port ``clk``, the synchronous active-low reset ``rst_n``, the scan enable ``scan
 chains and the supply nets ``VDD`` and ``VSS``. The port protocols are given in the interface
 specification (Interface, all sections) and are not repeated here.
 
-Outlines, pins, clock latencies and scan chains are read from the routed A0 layouts of commit
-800e13c at every level, with their LEF and timing views. The bank's layout is that of release 1.0
-(commit 12c19f4) byte for byte, and training and the top were laid out again for the repaired
-RTL. Power and IR-drop figures are from the sign-off runs of those layouts. Coordinates are in um in the level's own
+Outlines, pins, clock latencies and scan chains are read from the routed A0 layouts of the
+whole ``make signoff`` of commit 59f860c at every level, with their LEF and timing views. The
+bank's layout is that of release 1.0 (commit 12c19f4) byte for byte, and training and the top
+were laid out again for the repaired RTL. Power and IR-drop figures are from the sign-off runs of
+that ``make signoff``. Coordinates are in um in the level's own
 frame, with the origin at the lower-left corner of its die.
 
 Outlines
@@ -377,14 +378,14 @@ register clock arrival behind its ``clk`` pin. The table gives that mean at each
      - 151.3 ps
    * - ``uoc_train``
      - north edge, M5, x 51.372
-     - 192.9 ps
-     - 139.9 ps
-     - 109.3 ps
+     - 196.2 ps
+     - 142.7 ps
+     - 111.8 ps
    * - ``uoc_top``
      - north edge, M7, x 186.320
-     - 501.7 ps
-     - 355.9 ps
-     - 273.2 ps
+     - 544.8 ps
+     - 382.7 ps
+     - 290.9 ps
 
 The partitions' figures are those that the flow writes beside each timing view. They are
 measured on the view's own extraction at every eighth flop (447 of the bank's 3,571 and 417 of
@@ -392,7 +393,7 @@ training's 2,917), with a 20 ps edge at the clock pin. A count over every flop o
 extraction differs from them by at most 0.3 ps. The top's figures are the mean over all 6,572 of
 its own flops from ``make report-clock-gates CHECK_STAGE=final``, with the constraints' input
 driver on ``clk``. The figure beside the top's view, sampled at 411 flops with a 20 ps edge,
-reads 494.6, 358.2 and 279.1 ps.
+reads 538.6, 385.1 and 296.9 ps.
 
 Each view also carries clock-tree arcs from ``clk``. Those below are the rising values at a
 20 ps input transition.
@@ -409,13 +410,13 @@ Each view also carries clock-tree arcs from ``clk``. Those below are the rising 
      - 148.7 and 205.4 ps
      - 115.6 and 162.8 ps
    * - ``uoc_train``
-     - 181.9 and 206.3 ps
-     - 131.9 and 149.7 ps
-     - 102.4 and 116.9 ps
+     - 185.5 and 208.5 ps
+     - 134.7 and 152.6 ps
+     - 104.8 and 119.9 ps
    * - ``uoc_top``
-     - 451.3 and 559.0 ps
-     - 329.0 and 398.5 ps
-     - 257.8 and 311.7 ps
+     - 483.6 and 600.0 ps
+     - 347.5 and 424.4 ps
+     - 269.4 and 329.5 ps
 
 The arcs give the earliest and the latest clock sink (in the partitions' views, before the 5%
 derate), and their midpoint is not a balance point. In the bank the earliest sinks are the clock
@@ -424,12 +425,12 @@ pins of the hint memories, because the tree clocks every memory ahead of the reg
 clock pins lie 37.5 to 56.2 ps ahead of the register mean, and the arcs' midpoint lies 24 ps
 before it.
 
-Inside the top, the 1,030 port registers lie between 25.5 ps before and 31.4 ps after the mean
-at SS, 15.5 ps before and 13.6 ps after at TT, and 9.9 ps before and 3.6 ps after at FF, by
-``make report-clock-gates`` on the layout of ce97ee9. Sign-off's port skew check on that layout
-read 27.4 ps at SS against its limit of 55.55 ps. Its flat timing (``make check-flat-timing``,
-a sample of up to 200 flops a level) places every partition copy's registers between 14.0 and
-33.6 ps after the top's own at SS, and 2.9 to 19.8 ps after them at FF.
+Inside the top, the 1,030 port registers lie between 22.6 ps before and 25.1 ps after the mean
+at SS, 14.4 ps before and 12.7 ps after at TT, and 10.9 ps before and 8.6 ps after at FF, by
+``make report-clock-gates`` on that layout. Sign-off's port skew check on it read 25.6 ps at SS
+against its limit of 55.55 ps. Its flat timing (``make check-flat-timing``, a sample of up to
+200 flops a level) places every partition copy's registers between 12.4 and 26.2 ps after the
+top's own at SS, and 6.9 to 21.0 ps after them at FF.
 
 Port budgets
 ------------
@@ -543,28 +544,28 @@ the sustained workload at TT.
      - IR drop, ``VSS``, A0 / B0
      - share of the limit
    * - ``uoc_bank``
-     - 33.19 / 33.20 mW
+     - 33.19 / 33.19 mW
      - 0.38% / 0.38%
      - 0.41% / 0.41%
      - 1%
    * - ``uoc_train``
-     - 5.18 / 5.19 mW
-     - 0.15% / 0.15%
-     - 0.19% / 0.19%
+     - 5.19 / 5.19 mW
+     - 0.16% / 0.16%
+     - 0.43% / 0.43%
      - 1%
    * - ``uoc_top``
-     - 154.02 / 154.04 mW for the whole cache
+     - 154.14 / 154.16 mW for the whole cache
      - 1.11% / 1.11%
      - 1.10% / 1.10%
      - 2%
 
-The figures are from the sign-off runs of the layouts of 800e13c, the tops' of ce97ee9 (record
-RTL repair). The top's analysis loads each partition's supply pins with that partition's full
-power at the same stepping (four banks of 33.20 mW and training's 5.19 mW), which leaves about
-16 mW for the top's own cells. The worst drops of a partition and the top add to 1.49% on
-``VDD`` (bank) and 1.51% on ``VSS`` (bank). Idle, with the clock running and no transfers, the
-standard cells of the whole cache take 4.60 mW against 59.57 mW loaded in A0 (own check on the
-layouts of 800e13c and the top's of ce97ee9).
+The figures are from the sign-off runs of the whole ``make signoff`` of 59f860c (record Line
+table: two lines in one cycle). The top's analysis loads each partition's supply pins with that
+partition's full power at the same stepping as its configuration states (four banks of 33.20 mW
+and training's 5.19 mW), which leaves about 16 mW for the top's own cells. The worst drops of a
+partition and the top add to 1.49% on ``VDD`` (bank) and 1.53% on ``VSS`` (training). Idle, with
+the clock running and no transfers, the standard cells of the whole cache take 4.57 mW against
+59.77 mW loaded in A0 (own check of the same run).
 
 Scan
 ----
@@ -595,7 +596,7 @@ Top chain *i* runs through the top's own segment of 1,643 flops and then through
 each partition, from north to south: ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and
 ``u_train``, whose ``scan_out[i]`` drives the top's ``scan_out[i]``. The partitions' scan inputs
 are therefore driven only by the chain, and the partitions' ``scan_en`` pins by the top's. The
-lengths and polarities were traced on the routed netlists of 800e13c, and every chain shifted
+lengths and polarities were traced on the routed netlists of 59f860c, and every chain shifted
 its pattern bit for bit in simulation of those netlists (``make check-scan``).
 
 Reset
@@ -626,7 +627,7 @@ variation. The following figures therefore rest on that view and are estimates:
 * every path of the bank that starts or ends at a memory, at SS and FF, in the bank's timing
   views and in the top's views and flat timing, which include the banks
 * the bank's power and IR drop, since the memories' power is known only from their typical
-  views, and the top's 154.0 mW and its IR drop, which carry four banks
+  views, and the top's 154.1 mW and its IR drop, which carry four banks
 
 The clock latencies and arcs of the partitions and the top are register and clock-tree figures,
 and the memories enter them only as the load of their clock pins. Training holds no memory.
@@ -646,8 +647,8 @@ from every repair.
 B0 has timing views of its own, with their own latency figures and clock-tree arcs, and those
 views are in the hand-off. A parent of B0 takes its clock and timing figures from them, not from
 the tables of this manual. The mean register latencies written beside the B0 views (every
-eighth flop, 20 ps edge at the clock pin) are as follows, on the partitions' layouts of 800e13c
-and the top's of ce97ee9.
+eighth flop, 20 ps edge at the clock pin) are as follows, on the layouts of the whole ``make
+signoff`` of 59f860c.
 
 .. list-table::
    :header-rows: 1
@@ -661,30 +662,29 @@ and the top's of ce97ee9.
      - 193.5 / 193.5 ps
      - 151.3 / 151.3 ps
    * - ``uoc_train``
-     - 192.9 / 192.9 ps
-     - 139.9 / 139.9 ps
-     - 109.3 / 109.3 ps
+     - 196.2 / 196.2 ps
+     - 142.7 / 142.7 ps
+     - 111.8 / 111.8 ps
    * - ``uoc_top``
-     - 494.6 / 494.7 ps
-     - 358.2 / 358.3 ps
-     - 279.1 / 279.2 ps
+     - 538.6 / 540.8 ps
+     - 385.1 / 386.8 ps
+     - 296.9 / 298.3 ps
 
 The clock trees are unchanged by B0.
 
 Stepping C0
 -----------
 
-C0 is not released. Every level is built to GDS on the repaired RTL and judged, and each misses
-its placed-cell goal (records C0 recovery and RTL repair). Against A0 and B0 it keeps every level's outline, ports and the top's pins and
-their order, and the bank's pins too (plan, Stepping C0), so the bank pin table above holds
-for C0 as well. C0 times every level against
-10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register latencies
-written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock pin) are
-260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 198.3, 144.8 and 113.9 ps for
-training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.37 mW for C0
-training. The mean register latency written beside the C0 top's view is 529.3, 379.7 and
-294.2 ps at SS, TT and FF; its sign-off power at TT on the workload is 160.60 mW with its C0
-partitions, and its worst rail drops 1.14% (7.98 mV).
+C0 is not released. Its partitions are built to GDS on the repaired RTL and judged, and each
+misses its placed-cell goal (records C0 recovery and Line table: two lines in one cycle); the C0
+top has no layout on this RTL, since its ECO stage fails, and is not handed off. Against A0 and
+B0 it keeps every level's outline, ports and the top's pins and their order, and the bank's pins
+too (plan, Stepping C0), so the bank pin table above holds for C0 as well. C0 times every level
+against 10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register
+latencies written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock
+pin) are 260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 194.1, 141.2 and 110.3 ps
+for training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.32 mW for C0
+training.
 
 Hand-off
 --------
@@ -694,4 +694,5 @@ Hand-off
 netlist, the parasitics (SPEF) of each corner, the constraints of each mode (``func`` and
 ``shift``; for B0 the patched ones) and the mean register latency of each corner.
 ``b0/eco`` holds the B0 ECO's stage script, its settings by level, the constraint patches and
-each level's instances added, resized, moved and removed against A0.
+each level's instances added, resized, moved and removed against A0. A level with no final layout, at present
+the C0 top, is left out, and ``make handoff`` then fails.
