@@ -48,3 +48,11 @@ proc clear_net_layers {net_names} {
 proc noise_cures_off {} {
   set_signoff_parts -noise_cures 0
 }
+
+# Setup repair after placement, of failing paths alone: before detailed routing the tool's
+# repair_timing otherwise sizes and buffers all cells together, on paths that met as well (7,322
+# buffers in the C0 training's tree stage for one late end, and 419 in the training's routing
+# stage with none late), and -few_cells limits it to the cells of failing paths.
+proc setup_repair_late_options {} {
+  return [list -few_cells]
+}
