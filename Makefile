@@ -98,10 +98,10 @@ $(LEVEL_DIR)/5_place.md5: $(LEVEL_DIR)/4_scan.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/4_scan.odb $(SDC) $(call stage_script,place) flow/common/stitch.tcl $(wildcard flow/$(LEVEL)/place_hook.tcl) flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(STAMP_EXTRA) $(PLACE_STAMP_EXTRA))
 
 $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(PARTITION_LIBS:.lib=.latency) $(STAMP_EXTRA),$(STD_LIBS_FF))
+	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PNR_OPTIONS) $(PARTITION_LIBS) $(PARTITION_LIBS:.lib=.latency) $(STAMP_EXTRA),$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PARTITION_LIBS) $(STAMP_EXTRA))
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PNR_OPTIONS) $(PARTITION_LIBS) $(STAMP_EXTRA))
 
 # The routing markers that the router leaves are cleared on the routed database.
 $(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE

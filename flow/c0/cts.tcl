@@ -276,17 +276,19 @@ if {[info exists scan_leaf_band] && $scan_leaf_band > 0} {
 }
 
 # setup and hold at both corners
-# The setup repair runs only where an endpoint is late, since it also buffers paths that meet.
+# The setup repair runs only where an endpoint is late, and changes the cells of failing paths
+# alone: run on all cells, it buffered paths that met (7,322 buffers in the training for one
+# late end).
 # The kit's delay cells are freed for the hold repair alone: with buffers the bank's C0 tree
 # stage took 882 of them.
+source $env(PNR_OPTIONS)
 repair_design
 if {[worst_slack -max] < 0} {
-  repair_timing -setup
+  repair_timing -setup {*}[setup_repair_late_options]
 }
 if {[info exists hold_cells]} {
   unset_dont_use [get_lib_cells $hold_cells]
 }
-source $env(PNR_OPTIONS)
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 if {[info exists hold_cells]} {
   set_dont_use [get_lib_cells $hold_cells]
@@ -294,7 +296,7 @@ if {[info exists hold_cells]} {
 detailed_placement
 estimate_parasitics -placement
 if {[worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap {*}[setup_repair_late_options]
 }
 detailed_placement
 check_placement -verbose

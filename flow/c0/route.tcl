@@ -52,8 +52,9 @@ proc hold_cells_barred {} {
 }
 
 # repair on global routes
-# The setup repair runs only where an endpoint is late, since it also buffers paths that meet,
-# and the hold repair mends the ends that miss the margin alone.
+# The setup repair runs only where an endpoint is late, and changes the cells of failing paths
+# alone, since on all cells it also buffers paths that meet; the hold repair mends the ends that
+# miss the margin alone.
 source $env(PNR_OPTIONS)
 global_route -start_incremental
 # A level may leave out the electrical repair here (route_repair_design 0) and leave slew to the
@@ -62,7 +63,7 @@ if {![info exists route_repair_design] || $route_repair_design} {
   repair_design
 }
 if {[worst_slack -max] < 0} {
-  repair_timing -setup
+  repair_timing -setup {*}[setup_repair_late_options]
 }
 hold_cells_free
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]

@@ -267,12 +267,20 @@ read_sdc $env(SDC)
 estimate_parasitics -placement
 
 # setup and hold at both corners
+# The setup repair runs only where an endpoint is late, and changes the cells of failing paths
+# alone: run on all cells, it sized and buffered paths that met (the bank's tree stage took 1,361
+# buffers with no late endpoint).
+source $env(PNR_OPTIONS)
 repair_design
-repair_timing -setup
+if {[worst_slack -max] < 0} {
+  repair_timing -setup {*}[setup_repair_late_options]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -skip_pin_swap {*}[setup_repair_late_options]
+}
 detailed_placement
 check_placement -verbose
 

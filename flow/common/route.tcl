@@ -42,9 +42,15 @@ proc hold_cells_barred {} {
 }
 
 # repair on global routes
+# The setup repair runs only where an endpoint is late, and changes the cells of failing paths
+# alone: run on all cells, it sized and buffered paths that met (419 buffers in the training at
+# +11.0 ps on global routes, which took its utilization out of its band).
+source $env(PNR_OPTIONS)
 global_route -start_incremental
 repair_design
-repair_timing -setup
+if {[worst_slack -max] < 0} {
+  repair_timing -setup {*}[setup_repair_late_options]
+}
 hold_cells_free
 repair_timing -hold -hold_margin $hold_margin
 hold_cells_barred
