@@ -43,6 +43,11 @@ FLOW_DIR := flow
 # (PLACE_STAMP_EXTRA: those that its placement alone reads).
 stage_script = $(firstword $(if $(filter floorplan,$(1)),,$(wildcard $(foreach dir,flow/$(LEVEL) $(SCRIPT_DIRS),$(dir)/$(1).tcl))) flow/common/$(1).tcl)
 
+# Extraction runs in the open place-and-route tool, as sign-off's does (flow/common/extract.tcl).
+EXTRACT_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+EXTRACT_FILES := flow/common/parasitics.tcl flow/common/extract.tcl
+export EXTRACT_RUN
+
 export LEVEL TOP THREADS PLATFORM_DIR STD_LIBS STD_LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE
 export LEVEL_DIR SDC FLOORPLAN_TCL FLOW_DIR RTL_FILES BLACKBOXES PARTITION_LEFS PARTITION_LIBS
 
@@ -101,11 +106,11 @@ $(LEVEL_DIR)/6_cts.md5: $(LEVEL_DIR)/5_place.odb FORCE
 	$(call stamp,$(LEVEL_DIR)/5_place.odb $(SDC) $(call stage_script,cts) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PNR_OPTIONS) $(PARTITION_LIBS) $(PARTITION_LIBS:.lib=.latency) $(STAMP_EXTRA),$(STD_LIBS_FF))
 
 $(LEVEL_DIR)/7_route.md5: $(LEVEL_DIR)/6_cts.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PNR_OPTIONS) $(PARTITION_LIBS) $(STAMP_EXTRA))
+	$(call stamp,$(LEVEL_DIR)/6_cts.odb $(SDC) $(call stage_script,route) flow/common/corners.tcl flow/common/checks.tcl flow/$(LEVEL)/settings.tcl $(PNR_OPTIONS) $(EXTRACT_FILES) $(PARTITION_LIBS) $(STAMP_EXTRA))
 
 # The routing markers that the router leaves are cleared on the routed database.
 $(LEVEL_DIR)/8_eco.md5: $(LEVEL_DIR)/7_route.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/common/eco_split.tcl flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS) $(STAMP_EXTRA))
+	$(call stamp,$(LEVEL_DIR)/7_route.odb $(LEVEL_DIR)/reports/7_route_drc.rpt $(call stage_script,eco) flow/common/corners.tcl flow/common/checks.tcl flow/common/eco_split.tcl $(EXTRACT_FILES) flow/$(LEVEL)/settings.tcl $(wildcard flow/$(LEVEL)/eco_settings.tcl) $(PARTITION_LIBS) $(STAMP_EXTRA))
 
 $(LEVEL_DIR)/%.odb: $(LEVEL_DIR)/%.md5
 	@mkdir -p $(LEVEL_DIR)/reports $(LEVEL_DIR)/logs
@@ -147,7 +152,7 @@ GDS_EMPTY := fakeram*
 final: $(LEVEL_DIR)/final.gds $(LEVEL_DIR)/final_views/$(TOP).lef
 
 $(LEVEL_DIR)/final.md5: $(LEVEL_DIR)/8_eco.odb FORCE
-	$(call stamp,$(LEVEL_DIR)/8_eco.odb $(call stage_script,final) flow/common/gds.py,$(GDS_FILES) $(GDS_EMPTY))
+	$(call stamp,$(LEVEL_DIR)/8_eco.odb $(call stage_script,final) flow/common/gds.py $(EXTRACT_FILES),$(GDS_FILES) $(GDS_EMPTY))
 
 $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
 	@rm -f $@ $(LEVEL_DIR)/final.odb $(LEVEL_DIR)/final.def
@@ -158,7 +163,7 @@ $(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.md5
 	  > $(LEVEL_DIR)/logs/gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/gds.log; exit 1; }
 
 $(LEVEL_DIR)/final_views.md5: $(LEVEL_DIR)/final.gds FORCE
-	$(call stamp,$(LEVEL_DIR)/final.md5 $(SDC) flow/common/views.tcl)
+	$(call stamp,$(LEVEL_DIR)/final.md5 $(SDC) flow/common/views.tcl $(EXTRACT_FILES))
 
 $(LEVEL_DIR)/final_views/$(TOP).lef: $(LEVEL_DIR)/final_views.md5
 	@mkdir -p $(LEVEL_DIR)/views

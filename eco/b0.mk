@@ -34,7 +34,7 @@ $(B0_PARTITION_LEFS) $(B0_PARTITION_LIBS) $(B0_PARTITION_GDS): FORCE
 
 # ECO
 $(B0_DIR)/8_eco.md5: $(B0_SDC) $(B0_SHIFT_SDC) $(B0_PARTITION_LEFS) $(B0_PARTITION_LIBS) FORCE
-	$(call stamp,$(LEVEL_DIR)/final.odb $(B0_SDC) $(B0_SHIFT_SDC) flow/common/eco_b0.tcl flow/common/checks.tcl $(PNR_OPTIONS) flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/eco_b0_settings.tcl $(B0_PARTITION_LIBS),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE))
+	$(call stamp,$(LEVEL_DIR)/final.odb $(B0_SDC) $(B0_SHIFT_SDC) flow/common/eco_b0.tcl flow/common/checks.tcl $(PNR_OPTIONS) $(EXTRACT_FILES) flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/eco_b0_settings.tcl $(B0_PARTITION_LIBS),$(STD_LIBS) $(MACRO_LIBS) $(DONT_USE))
 
 $(B0_DIR)/8_eco.odb: $(B0_DIR)/8_eco.md5
 	@mkdir -p $(B0_DIR)/reports $(B0_DIR)/logs
@@ -47,11 +47,11 @@ $(B0_DIR)/8_eco.odb: $(B0_DIR)/8_eco.md5
 
 # final database, netlist, parasitics and GDS, by the A0 scripts run in the B0 folder
 $(B0_DIR)/final.md5: $(B0_DIR)/8_eco.odb $(B0_PARTITION_LEFS) $(B0_PARTITION_GDS) FORCE
-	$(call stamp,$(B0_DIR)/8_eco.odb $(call stage_script,final) flow/common/gds.py $(B0_PARTITION_LEFS) $(B0_PARTITION_GDS),$(B0_GDS_FILES) $(GDS_EMPTY))
+	$(call stamp,$(B0_DIR)/8_eco.odb $(call stage_script,final) flow/common/gds.py $(EXTRACT_FILES) $(B0_PARTITION_LEFS) $(B0_PARTITION_GDS),$(B0_GDS_FILES) $(GDS_EMPTY))
 
 $(B0_DIR)/final.gds: $(B0_DIR)/final.md5
 	@rm -f $@ $(B0_DIR)/final.odb $(B0_DIR)/final.def
-	LEVEL_DIR=$(B0_DIR) $(PNR_RUN) -log $(B0_DIR)/logs/final.log $(call stage_script,final) > /dev/null 2>&1 \
+	LEVEL_DIR=$(B0_DIR) PARTITION_LEFS="$(B0_PARTITION_LEFS)" $(PNR_RUN) -log $(B0_DIR)/logs/final.log $(call stage_script,final) > /dev/null 2>&1 \
 	  || { tail -20 $(B0_DIR)/logs/final.log; exit 1; }
 	$(PYTHON_EXE) flow/common/gds.py $(B0_DIR)/final.def $@ $(TOP) $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(B0_PARTITION_LEFS) -- $(B0_GDS_FILES) --empty '$(GDS_EMPTY)' \
@@ -68,7 +68,7 @@ define b0_view_run
 endef
 
 $(B0_DIR)/final_views.md5: $(B0_DIR)/final.gds $(B0_SDC) FORCE
-	$(call stamp,$(B0_DIR)/final.md5 $(B0_SDC) flow/common/views.tcl)
+	$(call stamp,$(B0_DIR)/final.md5 $(B0_SDC) flow/common/views.tcl $(EXTRACT_FILES))
 
 $(B0_DIR)/final_views/$(TOP).lef: $(B0_DIR)/final_views.md5
 	@mkdir -p $(B0_DIR)/views

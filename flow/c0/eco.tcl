@@ -260,9 +260,8 @@ proc upsize_clock_drivers {} {
 # Extracts the wires, and returns the pins over their slew limit with scan_en free.
 proc extract_and_count {name} {
   global env
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $env(LEVEL_DIR)/$name.spef
-  read_spef $env(LEVEL_DIR)/$name.spef
+  source $env(FLOW_DIR)/common/parasitics.tcl
+  extract_layout $env(LEVEL_DIR)/$name.spef
   unset_case_analysis [get_ports scan_en]
   return [slew_violations]
 }

@@ -129,9 +129,8 @@ close $channel
 if {$markers > 0} {
   puts "route: $markers routing markers left for the ECO stage; no extraction here"
 } else {
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $env(LEVEL_DIR)/7_route.spef
-  read_spef $env(LEVEL_DIR)/7_route.spef
+  source $env(FLOW_DIR)/common/parasitics.tcl
+  extract_layout $env(LEVEL_DIR)/7_route.spef
   set summary [open $report_dir/7_route_timing.rpt w]
   foreach corner {SS FF} {
     report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 \

@@ -498,11 +498,10 @@ proc fail {message} {
 }
 
 # extraction
+source $env(FLOW_DIR)/common/parasitics.tcl
 proc extract {} {
-  global env b0_dir
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $b0_dir/8_eco.spef
-  read_spef $b0_dir/8_eco.spef
+  global b0_dir
+  extract_layout $b0_dir/8_eco.spef
 }
 
 # Routes the given nets again: their wires are destroyed and routed anew. The signal nets at

@@ -7,9 +7,8 @@ write_def $env(LEVEL_DIR)/final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $env(LEVEL_DIR)/final.v
 
 # parasitics for the hand-off and flat timing
-source $env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(LEVEL_DIR)/final.spef
+source $env(FLOW_DIR)/common/parasitics.tcl
+extract_layout $env(LEVEL_DIR)/final.spef 0
 
 # cells and utilization
 set cells 0

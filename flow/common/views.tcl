@@ -13,9 +13,8 @@ set ::clock_tree_built $routed
 read_sdc $env(VIEW_SDC)
 source $env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $env(VIEW_DIR)/$env(TOP)_$corner.spef
-  read_spef $env(VIEW_DIR)/$env(TOP)_$corner.spef
+  source $env(FLOW_DIR)/common/parasitics.tcl
+  extract_layout $env(VIEW_DIR)/$env(TOP)_$corner.spef
 } else {
   estimate_parasitics -placement
 }
