@@ -202,8 +202,10 @@ proc scan_enable_touch {value} {
 # the functional mode at 1.2 ps.
 #
 # The data transition limit is judged eco_b0_slew_aim_margin percent under the constraints'
-# own: sign-off times the slow corner with maximum RC, where the top's first B0 layout read
-# 4 pins at up to 93.3 ps that this stage's extraction had under 90 ps.
+# own, a share that a level keeps in hand. It was set while this stage judged on the router's
+# own extraction, which read lighter wires than sign-off's: the top's first B0 layout read 4 pins
+# at up to 93.3 ps at sign-off that this stage had under 90 ps. The stage now extracts as
+# sign-off does (flow/common/parasitics.tcl).
 proc constraints {mode free} {
   global block mode_sdcs eco_b0_slew_aim_margin
   set sdc [dict get $mode_sdcs $mode]

@@ -4,7 +4,8 @@
 # Share of each slew limit kept in hand on the extracted wires, in percent.
 set eco_b0_slew_margin 5
 # Share under the constraints' data transition limit at which every pin is judged, in percent:
-# sign-off read 4 scan enable pins at up to 93.3 ps on the first B0 layout, 3.7% over.
+# sign-off read 4 scan enable pins at up to 93.3 ps on the first B0 layout, 3.7% over, when this
+# stage judged on the router's own extraction.
 set eco_b0_slew_aim_margin 5
 # Repeater put halfway between the driver and the loads of a net that stays over its slew
 # limit on extracted wires.
