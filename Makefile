@@ -290,7 +290,7 @@ handoff:
 	  done; \
 	done; \
 	mkdir -p $(HANDOFF_DIR)/b0/eco; \
-	cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl tools/route_options.tcl $(HANDOFF_DIR)/b0/eco/ || failed=$$((failed + 1)); \
+	cp eco/*.patch eco/b0.mk flow/common/eco_b0.tcl $(EXTRACT_FILES) tools/route_options.tcl $(HANDOFF_DIR)/b0/eco/ || failed=$$((failed + 1)); \
 	for level in $(LEVELS); do \
 	  cp flow/$$level/eco_b0_settings.tcl $(HANDOFF_DIR)/b0/eco/$${level}_eco_b0_settings.tcl \
 	    && python3 scripts/check_eco_changes.py build/$$level/final.def build/$${level}_b0/final.def \
