@@ -8,10 +8,10 @@ chains and the supply nets ``VDD`` and ``VSS``. The port protocols are given in 
 specification (Interface, all sections) and are not repeated here.
 
 Outlines, pins, clock latencies and scan chains are read from the routed A0 layouts of the
-whole ``make signoff`` of commit 59f860c at every level, with their LEF and timing views. The
-bank's layout is that of release 1.0 (commit 12c19f4) byte for byte, and training and the top
-were laid out again for the repaired RTL. Power and IR-drop figures are from the sign-off runs of
-that ``make signoff``. Coordinates are in um in the level's own
+whole ``make signoff`` of commit 94aa0f9 at every level, with their LEF and timing views. The
+bank's RTL is that of release 1.0 (commit 12c19f4); its layout, training's and the top's were
+made again for the repaired training RTL and the flow of that commit. Power and IR-drop figures
+are from the sign-off runs of that ``make signoff``. Coordinates are in um in the level's own
 frame, with the origin at the lower-left corner of its die.
 
 Outlines
@@ -373,19 +373,19 @@ register clock arrival behind its ``clk`` pin. The table gives that mean at each
      - FF
    * - ``uoc_bank``
      - east edge, M6, y 17.104
-     - 267.3 ps
-     - 193.5 ps
-     - 151.3 ps
+     - 266.4 ps
+     - 193.3 ps
+     - 151.5 ps
    * - ``uoc_train``
      - north edge, M5, x 51.372
-     - 196.2 ps
-     - 142.7 ps
-     - 111.8 ps
+     - 196.6 ps
+     - 143.1 ps
+     - 112.2 ps
    * - ``uoc_top``
      - north edge, M7, x 186.320
-     - 544.8 ps
-     - 382.7 ps
-     - 290.9 ps
+     - 498.0 ps
+     - 358.6 ps
+     - 278.8 ps
 
 The partitions' figures are those that the flow writes beside each timing view. They are
 measured on the view's own extraction at every eighth flop (447 of the bank's 3,571 and 417 of
@@ -393,7 +393,7 @@ training's 2,917), with a 20 ps edge at the clock pin. A count over every flop o
 extraction differs from them by at most 0.3 ps. The top's figures are the mean over all 6,572 of
 its own flops from ``make report-clock-gates CHECK_STAGE=final``, with the constraints' input
 driver on ``clk``. The figure beside the top's view, sampled at 411 flops with a 20 ps edge,
-reads 538.6, 385.1 and 296.9 ps.
+reads 481.0, 350.5 and 274.5 ps.
 
 Each view also carries clock-tree arcs from ``clk``. Those below are the rising values at a
 20 ps input transition.
@@ -406,31 +406,34 @@ Each view also carries clock-tree arcs from ``clk``. Those below are the rising 
      - TT, min and max
      - FF, min and max
    * - ``uoc_bank``
-     - 205.9 and 280.4 ps
-     - 148.7 and 205.4 ps
-     - 115.6 and 162.8 ps
+     - 206.5 and 280.1 ps
+     - 149.8 and 205.8 ps
+     - 117.0 and 163.6 ps
    * - ``uoc_train``
-     - 185.5 and 208.5 ps
-     - 134.7 and 152.6 ps
-     - 104.8 and 119.9 ps
+     - 186.6 and 208.7 ps
+     - 135.5 and 152.5 ps
+     - 105.4 and 120.0 ps
    * - ``uoc_top``
-     - 483.6 and 600.0 ps
-     - 347.5 and 424.4 ps
-     - 269.4 and 329.5 ps
+     - 444.8 and 537.7 ps
+     - 324.9 and 400.6 ps
+     - 250.9 and 319.8 ps
 
 The arcs give the earliest and the latest clock sink (in the partitions' views, before the 5%
 derate), and their midpoint is not a balance point. In the bank the earliest sinks are the clock
 pins of the hint memories, because the tree clocks every memory ahead of the registers
 (Implementation plan, section Memory clock lead). On the bank's SS extraction the six memories'
-clock pins lie 37.5 to 56.2 ps ahead of the register mean, and the arcs' midpoint lies 24 ps
-before it.
+clock pins lie 33.0 to 54.6 ps ahead of the register mean (own memory clock check), and the arcs'
+midpoint lies 23.1 ps before the mean written beside the view. At FF ``u_data1``'s pin leads by
+9.1 ps, under the plan's 10 ps: a listed miss of this layout.
 
-Inside the top, the 1,030 port registers lie between 22.6 ps before and 25.1 ps after the mean
-at SS, 14.4 ps before and 12.7 ps after at TT, and 10.9 ps before and 8.6 ps after at FF, by
-``make report-clock-gates`` on that layout. Sign-off's port skew check on it read 25.6 ps at SS
+Inside the top, the 1,030 port registers lie between 24.8 ps before and 8.0 ps after the mean
+at SS, 17.8 ps before and 3.1 ps after at TT, and 18.6 ps before and 2.4 ps after at FF, by
+``make report-clock-gates`` on that layout. Sign-off's port skew check on it read 24.8 ps at SS
 against its limit of 55.55 ps. Its flat timing (``make check-flat-timing``, a sample of up to
-200 flops a level) places every partition copy's registers between 12.4 and 26.2 ps after the
-top's own at SS, and 6.9 to 21.0 ps after them at FF.
+200 flops a level) places the bank copies' registers 11.0 to 25.9 ps after the top's own at SS
+and 1.7 to 16.9 ps after them at FF, and training's 79.9 ps after them at SS and 55.3 ps at FF:
+the top's tree hung training's clock pin 147.6 ps after its aim (record Layout of the line-table
+repair), and the flat setup of the retirement records into training misses by 10.7 ps.
 
 Port budgets
 ------------
@@ -544,28 +547,28 @@ the sustained workload at TT.
      - IR drop, ``VSS``, A0 / B0
      - share of the limit
    * - ``uoc_bank``
-     - 33.19 / 33.19 mW
-     - 0.38% / 0.38%
-     - 0.41% / 0.41%
+     - 33.26 / 33.26 mW
+     - 0.44% / 0.44%
+     - 0.45% / 0.45%
      - 1%
    * - ``uoc_train``
-     - 5.19 / 5.19 mW
+     - 5.18 / 5.18 mW
      - 0.16% / 0.16%
-     - 0.43% / 0.43%
+     - 0.53% / 0.53%
      - 1%
    * - ``uoc_top``
-     - 154.14 / 154.16 mW for the whole cache
+     - 153.87 / 153.88 mW for the whole cache
      - 1.11% / 1.11%
      - 1.10% / 1.10%
      - 2%
 
-The figures are from the sign-off runs of the whole ``make signoff`` of 59f860c (record Line
-table: two lines in one cycle). The top's analysis loads each partition's supply pins with that
+The figures are from the sign-off runs of the whole ``make signoff`` of 94aa0f9 (record Layout
+of the line-table repair). The top's analysis loads each partition's supply pins with that
 partition's full power at the same stepping as its configuration states (four banks of 33.20 mW
 and training's 5.19 mW), which leaves about 16 mW for the top's own cells. The worst drops of a
-partition and the top add to 1.49% on ``VDD`` (bank) and 1.53% on ``VSS`` (training). Idle, with
-the clock running and no transfers, the standard cells of the whole cache take 4.57 mW against
-59.77 mW loaded in A0 (own check of the same run).
+partition and the top add to 1.55% on ``VDD`` (bank) and 1.63% on ``VSS`` (training). Idle, with
+the clock running and no transfers, the standard cells of the whole cache take 4.44 mW against
+59.71 mW loaded in A0 (own check of the same run).
 
 Scan
 ----
@@ -596,7 +599,7 @@ Top chain *i* runs through the top's own segment of 1,643 flops and then through
 each partition, from north to south: ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and
 ``u_train``, whose ``scan_out[i]`` drives the top's ``scan_out[i]``. The partitions' scan inputs
 are therefore driven only by the chain, and the partitions' ``scan_en`` pins by the top's. The
-lengths and polarities were traced on the routed netlists of 59f860c, and every chain shifted
+lengths and polarities were traced on the routed netlists of 94aa0f9, and every chain shifted
 its pattern bit for bit in simulation of those netlists (``make check-scan``).
 
 Reset
@@ -627,7 +630,7 @@ variation. The following figures therefore rest on that view and are estimates:
 * every path of the bank that starts or ends at a memory, at SS and FF, in the bank's timing
   views and in the top's views and flat timing, which include the banks
 * the bank's power and IR drop, since the memories' power is known only from their typical
-  views, and the top's 154.1 mW and its IR drop, which carry four banks
+  views, and the top's 153.9 mW and its IR drop, which carry four banks
 
 The clock latencies and arcs of the partitions and the top are register and clock-tree figures,
 and the memories enter them only as the load of their clock pins. Training holds no memory.
@@ -648,7 +651,7 @@ B0 has timing views of its own, with their own latency figures and clock-tree ar
 views are in the hand-off. A parent of B0 takes its clock and timing figures from them, not from
 the tables of this manual. The mean register latencies written beside the B0 views (every
 eighth flop, 20 ps edge at the clock pin) are as follows, on the layouts of the whole ``make
-signoff`` of 59f860c.
+signoff`` of 94aa0f9.
 
 .. list-table::
    :header-rows: 1
@@ -658,32 +661,34 @@ signoff`` of 59f860c.
      - TT, A0 / B0
      - FF, A0 / B0
    * - ``uoc_bank``
-     - 267.3 / 267.3 ps
-     - 193.5 / 193.5 ps
-     - 151.3 / 151.3 ps
+     - 266.4 / 266.4 ps
+     - 193.3 / 193.3 ps
+     - 151.5 / 151.5 ps
    * - ``uoc_train``
-     - 196.2 / 196.2 ps
-     - 142.7 / 142.7 ps
-     - 111.8 / 111.8 ps
+     - 196.6 / 196.6 ps
+     - 143.1 / 143.1 ps
+     - 112.2 / 112.2 ps
    * - ``uoc_top``
-     - 538.6 / 540.8 ps
-     - 385.1 / 386.8 ps
-     - 296.9 / 298.3 ps
+     - 481.0 / 481.1 ps
+     - 350.5 / 350.7 ps
+     - 274.5 / 274.6 ps
 
 The clock trees are unchanged by B0.
 
 Stepping C0
 -----------
 
-C0 is not released. Its partitions are built to GDS on the repaired RTL and judged, and each
-misses its placed-cell goal (records C0 recovery and Line table: two lines in one cycle); the C0
-top has no layout on this RTL, since its ECO stage fails, and is not handed off. Against A0 and
+C0 is not released. Its partitions are built to GDS on the repaired RTL and judged: training
+passes sign-off, the bank misses its placed-cell goal (record C0 recovery), and training misses
+its utilization band in the own checks; the C0 top has no layout on this RTL, since its ECO stage
+fails on routing markers in the spine (record Layout of the line-table repair), and is not
+handed off. Against A0 and
 B0 it keeps every level's outline, ports and the top's pins and their order, and the bank's pins
 too (plan, Stepping C0), so the bank pin table above holds for C0 as well. C0 times every level
 against 10 ps of hold uncertainty and 90 ps of data transition, as B0 does. The mean register
 latencies written beside the C0 partitions' views (every eighth flop, 20 ps edge at the clock
-pin) are 260.2, 187.7 and 146.0 ps at SS, TT and FF for the bank, and 194.1, 141.2 and 110.3 ps
-for training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.32 mW for C0
+pin) are 259.0, 187.2 and 145.8 ps at SS, TT and FF for the bank, and 196.6, 143.1 and 111.8 ps
+for training. Sign-off power at TT on the workload is 34.02 mW for a C0 bank and 5.42 mW for C0
 training.
 
 Hand-off

@@ -661,3 +661,135 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - not read
      - not read
      - Line table: two lines in one cycle
+   * - ``uoc_bank`` A0
+     - 94aa0f9
+     - clean make signoff; setup repair of the tree and routing stages on failing paths alone; sign-off PASS, 28 checks; own memory clock check misses (u_data1 9.1 ps at FF)
+     - 71.9
+     - 0
+     - 14.2
+     - not read
+     - 0
+     - 28,948
+     - 3,815.1
+     - Layout of the line-table repair
+   * - ``uoc_bank`` B0
+     - 94aa0f9
+     - clean make signoff; ECO on that A0 (193 added, 11 resized); sign-off PASS, 29 checks
+     - 71.6
+     - 0
+     - 7.4 (on 10 ps)
+     - not read
+     - 0
+     - 29,141
+     - 3,829.4
+     - Layout of the line-table repair
+   * - ``uoc_train`` A0
+     - 94aa0f9
+     - clean make signoff; sign-off PASS, 27 checks; own utilization check 57.6%
+     - 24.5
+     - 0
+     - 11.8
+     - not read
+     - 0
+     - 36,111
+     - 4,684.7
+     - Layout of the line-table repair
+   * - ``uoc_train`` B0
+     - 94aa0f9
+     - clean make signoff; ECO on that A0; sign-off PASS, 28 checks; 57.6%
+     - 24.5
+     - 0
+     - 6.8 (on 10 ps)
+     - not read
+     - 0
+     - 36,121
+     - 4,685.6
+     - Layout of the line-table repair
+   * - ``uoc_bank_c0``
+     - 94aa0f9
+     - clean make signoff; sign-off OPEN on placed cells (25,315)
+     - 24.2
+     - 0
+     - 7.1 (on 10 ps)
+     - not read
+     - 0
+     - 25,315
+     - 3,805.4
+     - Layout of the line-table repair
+   * - ``uoc_train_c0``
+     - 94aa0f9
+     - clean make signoff; sign-off PASS, 28 checks (placed-cell goal met); own utilization check 59.2% (miss)
+     - 31.3
+     - 0
+     - 2.7 (on 10 ps)
+     - not read
+     - 0
+     - 32,116
+     - 4,818.0
+     - Layout of the line-table repair
+   * - ``uoc_top`` A0
+     - 94aa0f9
+     - clean make signoff; training's clock pin hung 147.6 ps after its aim; sign-off PASS, 29 checks; own flat timing func SS setup -10.7 ps (miss)
+     - 24.1
+     - 0
+     - 11.6
+     - not read
+     - 0
+     - 39,802
+     - 5,385.2
+     - Layout of the line-table repair
+   * - ``uoc_top`` B0
+     - 94aa0f9
+     - clean make signoff; ECO on sign-off's extraction in three slew rounds and one hold round (527 added, 340 resized, 61 moved); sign-off PASS, 30 checks; own flat timing func SS setup -9.2 ps (miss)
+     - 26.5
+     - 0
+     - 6.1 (on 10 ps)
+     - not read
+     - 0
+     - 40,329
+     - 5,425.5
+     - Layout of the line-table repair
+   * - ``uoc_top_c0``
+     - 94aa0f9
+     - clean make signoff; tree stage +0.4 ps; routing stage -45.6 ps on global routes after repair and 59 markers in the spine south of the hub; the ECO stage fails with 2,433 markers, no layout
+     - -45.6 (routing stage)
+     - not read
+     - 15.7 (routing stage)
+     - 9 edges
+     - 2,433
+     - not read
+     - not read
+     - Layout of the line-table repair
+   * - ``uoc_top_c0``
+     - 94aa0f9
+     - trial, not kept: global-route capacity 30% lower on M2-M7 in the spine from y 186 to 224 um
+     - -55.5 (routing stage)
+     - not read
+     - 18.3 (routing stage)
+     - 1 edge
+     - 116
+     - not read
+     - not read
+     - Layout of the line-table repair
+   * - ``uoc_top_c0``
+     - 94aa0f9
+     - trial, not kept: M5-M7 layer plan dropped before global routing
+     - -14.7 (routing stage)
+     - not read
+     - 20.5 (routing stage)
+     - 0
+     - 62
+     - not read
+     - not read
+     - Layout of the line-table repair
+   * - ``uoc_top_c0``
+     - 94aa0f9
+     - trial, not kept: no partition clock buffer hung at its pin (tree stage +1.4 ps)
+     - -38.1 (routing stage)
+     - not read
+     - 16.1 (routing stage)
+     - 10 edges at block edges
+     - 67
+     - not read
+     - not read
+     - Layout of the line-table repair
