@@ -198,6 +198,14 @@ if {[llength $memory_pins]} {
       set front [memory_buffer [$front findITerm A] $x $y memory_clock]
       lappend memory_buffers $front
     }
+    # The chain starts at the driver where its first wire, the step's remainder, would be longer
+    # than memory_clock_first_wire um: the partition gate's net, with 55 to 83 um to the hint
+    # macros' buffers and 39 and 59 um to the data macros' chains, read up to 61.6 ps at its
+    # pins on the extracted layout, over the 60 ps limit for clock nets.
+    if {$along + $step > round($memory_clock_first_wire * $dbu)} {
+      set front [memory_buffer [$front findITerm A] $source_x $source_y memory_clock]
+      lappend memory_buffers $front
+    }
     puts [format "cts: %s hung from %s, %.1f um away, over %d buffers" [pin_name $pin] [$net getName] \
       [expr {double($distance) / $dbu}] [expr {[llength $memory_buffers] - $chain}]]
   }
@@ -206,9 +214,11 @@ estimate_parasitics -placement
 
 # memory clock delay
 # Buffers go in front of each memory's own buffer, each of the size whose delay best fits the lag
-# that is left, until the pin is within the balance tolerance of its target.
+# that is left, until the pin is within the balance tolerance of its target at SS, and none that
+# leaves it under memory_clock_fast_lead ahead of the registers at FF.
 proc memory_delay {pin target} {
-  global clock_delay_buffers clock_balance_tolerance dbu
+  global clock_delay_buffers clock_balance_tolerance dbu clock_name memory_clock_fast_lead
+  set fast_mean [mean_clock_arrival $clock_name FF]
   set added {}
   while {[llength $added] < 20} {
     estimate_parasitics -placement
@@ -228,6 +238,9 @@ proc memory_delay {pin target} {
       $buffer swapMaster [[ord::get_db] findMaster $cell]
       estimate_parasitics -placement
       set miss [expr {abs($target - [clock_arrival [pin_name $pin] SS])}]
+      if {$fast_mean - [clock_arrival [pin_name $pin] FF] < $memory_clock_fast_lead} {
+        set miss [expr {$miss + 1000}]
+      }
       if {$best eq "" || $miss < [lindex $best 1]} {
         set best [list $cell $miss]
       }
@@ -250,12 +263,91 @@ set register_mean [mean_clock_arrival $clock_name SS]
 foreach {pin root} $memory_pins {
   lappend memory_buffers {*}[memory_delay $pin [expr {$register_mean - $memory_clock_lead}]]
 }
+
+# registers later where a memory's chain is late
+# A chain across the partition can take as long as the registers' own tree: the bank's data
+# macros, hung 110 to 160 um from the partition gate over two buffers of 67 ps each at SS, led
+# the registers by 32 to 40 ps at SS and by 8 ps at FF on the estimate (u_data1 by 9.1 ps at FF
+# on sign-off's extraction), and a late pin is not made earlier by delay buffers of its own. So
+# buffers go in front of the first level of the registers' tree, at the driver of its root net,
+# until every memory leads by memory_clock_lead at SS and by memory_clock_fast_lead at FF, each
+# of the size that leaves the least shortfall, or the least excess once none is left; the
+# memories' own delays are then fitted again.
+proc memory_shortfall {pins} {
+  global clock_name memory_clock_lead memory_clock_fast_lead
+  estimate_parasitics -placement
+  set mean_ss [mean_clock_arrival $clock_name SS]
+  set mean_ff [mean_clock_arrival $clock_name FF]
+  set worst {}
+  foreach {pin root} $pins {
+    set name [pin_name $pin]
+    set ss [expr {$memory_clock_lead - ($mean_ss - [clock_arrival $name SS])}]
+    set ff [expr {$memory_clock_fast_lead - ($mean_ff - [clock_arrival $name FF])}]
+    lappend worst [expr {max($ss, $ff)}]
+  }
+  return [tcl::mathfunc::max {*}$worst]
+}
+
+proc delay_registers {pins buffers} {
+  global clock_delay_buffers dbu
+  set roots {}
+  foreach {pin root} $pins {
+    if {[lsearch -exact $roots $root] < 0} {
+      lappend roots $root
+    }
+  }
+  set added {}
+  foreach root $roots {
+    set fronts {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+        lappend fronts $iterm
+      }
+    }
+    while {[llength $fronts] && [llength $added] < 8} {
+      set shortfall [memory_shortfall $pins]
+      if {$shortfall <= 0} {
+        break
+      }
+      lassign [[[net_driver $root] getInst] getLocation] x y
+      insert_buffer -buffer_cell [lindex $clock_delay_buffers 0] -load_pins [lmap iterm $fronts {pin_name $iterm}] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name register_delay
+      set buffer [[net_driver [[lindex $fronts 0] getNet]] getInst]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      set best {}
+      foreach cell $clock_delay_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        set left [memory_shortfall $pins]
+        # a size that leaves no shortfall ranks before any that leaves one, then the least excess
+        set rank [expr {$left <= 0 ? -$left : 1000 + $left}]
+        if {$best eq "" || $rank < [lindex $best 1]} {
+          set best [list $cell $rank]
+        }
+      }
+      $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+      lappend added $buffer
+      set fronts [list [$buffer findITerm A]]
+    }
+  }
+  return $added
+}
+set register_delays [delay_registers $memory_pins $memory_buffers]
+lappend memory_buffers {*}$register_delays
+if {[llength $register_delays]} {
+  set register_mean [mean_clock_arrival $clock_name SS]
+  puts [format "cts: %d buffers in front of the registers' tree, registers now at %.1f ps (slow corner)" \
+    [llength $register_delays] $register_mean]
+  foreach {pin root} $memory_pins {
+    lappend memory_buffers {*}[memory_delay $pin [expr {$register_mean - $memory_clock_lead}]]
+  }
+}
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival $clock_name SS]
 foreach {pin root} $memory_pins {
   set arrival [clock_arrival [pin_name $pin] SS]
-  puts [format "cts: %s at %.1f ps, %.1f ps ahead of the registers" [pin_name $pin] $arrival \
-    [expr {$register_mean - $arrival}]]
+  puts [format "cts: %s at %.1f ps, %.1f ps ahead of the registers (%.1f ps at the fast corner)" [pin_name $pin] \
+    $arrival [expr {$register_mean - $arrival}] \
+    [expr {[mean_clock_arrival $clock_name FF] - [clock_arrival [pin_name $pin] FF]}]]
 }
 
 # The memories' buffers are legalized with the rest and then kept from the repairs.

@@ -20,8 +20,11 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16
 set clock_max_skew 20
 set clock_max_slew 45
 set memory_clock_lead 50
+# The plan asks for 10 ps or more at FF; the tree aims at 15 ps on its estimate.
+set memory_clock_fast_lead 15
 set memory_clock_hang_lead 100
 set memory_clock_step 100
+set memory_clock_first_wire 20
 set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set clock_balance_tolerance 6
 set memory_clock_buffer BUFx16f_ASAP7_75t_R
