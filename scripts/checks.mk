@@ -32,7 +32,7 @@ CHECK_BLOCK_LEFS = $(foreach partition,uoc_bank uoc_train,build/$(partition)$(RE
 
 # Every check runs even after a failure, so that one run shows all that fails.
 CHECKS := check-slvt check-hold-buffers check-utilization check-clock-gate check-reset check-flat-estimates \
-  check-flat-timing check-scan check-idle-power check-memory-clocks
+  check-flat-timing check-scan check-idle-power check-memory-clocks check-clock-transition
 # B0 also holds its patched constraints to its limits.
 ifeq ($(REVISION),b0)
 CHECKS += check-b0-limits
@@ -45,7 +45,7 @@ checks:
 	echo "checks: $$failed of $(words $(CHECKS)) failed"; \
 	[ $$failed -eq 0 ]
 
-check-cases: check-cases-congestion check-cases-memory-clocks check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits check-cases-equivalence-b0
+check-cases: check-cases-congestion check-cases-memory-clocks check-cases-clock-transition check-cases-layout check-cases-cell-count check-cases-rtl check-cases-flat check-cases-scan check-cases-power check-cases-eco check-cases-b0-limits check-cases-equivalence-b0
 
 # $(1) check, $(2) levels; the top reads the partitions' views
 define layout_check
@@ -331,3 +331,27 @@ check-b0-limits:
 check-cases-b0-limits:
 	@$(CHECK_RUN) --fail --naming "under 10 ps" b0_limits $(CHECK_DIR)/cases/b0_limits.log \
 	  scripts/check_b0_limits.sh $(CASES)/b0_unpatched.sdc
+
+# Clock-net transition of every level, on the routed layout with its extracted parasitics.
+.PHONY: check-clock-transition check-clock-transition-level check-cases-clock-transition
+CLOCK_TRANSITION := 60
+check-clock-transition:
+	@failed=0; \
+	for level in $(CHECK_LEVELS); do \
+	  $(CHECK_MAKE) LEVEL=$$level$(if $(filter _c0,$(REV)),_c0) CHECK_LAYOUT=$$level check-clock-transition-level \
+	    || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The top is timed with its partitions' routed views, of the same revision.
+check-clock-transition-level:
+	@CHECK_ODB=build/$(CHECK_LAYOUT)$(REV)/$(CHECK_STAGE).odb CHECK_SPEF=build/$(CHECK_LAYOUT)$(REV)/$(CHECK_STAGE).spef \
+	  CHECK_SDC=$(call check_sdc,$(CHECK_LAYOUT),func) CHECK_CLOCK_SLEW=$(CLOCK_TRANSITION) \
+	  PARTITION_LIBS="$(foreach partition,$(PARTITIONS),build/$(partition)$(REV)/final_views/$(partition)_SS.lib)" \
+	  $(CHECK_RUN) $(CHECK_FAIL) clock_transition $(CHECK_DIR)/logs/clock_transition_$(CHECK_LAYOUT)$(CHECK_SUFFIX).log \
+	  $(PNR_RUN) scripts/check_clock_transition.tcl
+
+# A limit that no routed bank meets must fail.
+check-cases-clock-transition:
+	@$(CHECK_MAKE) LEVEL=uoc_bank CHECK_LAYOUT=uoc_bank CLOCK_TRANSITION="$$(cat $(CASES)/clock_transition_limit.txt)" \
+	  CHECK_FAIL="--fail --naming 'clock-net pins over'" CHECK_SUFFIX=_case check-clock-transition-level
