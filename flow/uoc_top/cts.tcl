@@ -867,11 +867,22 @@ dict for {region tap} $taps {
   set sinks [tree_sinks [[$tap findITerm Y] getNet]]
   dict set region_sinks $region [lmap iterm $sinks {pin_name $iterm}]
 }
-proc balance_regions {when} {
+# A partition whose registers come later than every region, since its pin was hung late, sets the
+# time that the regions are brought to (partitions: its pins and buffers), so that its registers
+# and the top's meet: the partitions' own delays only make a pin later.
+proc balance_regions {when {partitions {}}} {
   global taps region_sinks trunk_buffers
   set means [dict map {region sinks} $region_sinks {sample_mean $sinks}]
   puts "cts: region means [join [lmap {region mean} $means {format {%s %.1f} $region $mean}] {, }] ps $when (slow corner)"
   set latest [tcl::mathfunc::max {*}[dict values $means]]
+  foreach {pin buffer} $partitions {
+    set arrival [partition_arrival $pin]
+    puts [format "cts: %s's registers at %.1f ps (slow corner)" [pin_name $pin] $arrival]
+    if {$arrival > $latest} {
+      puts [format "cts: %s's registers set the regions' aim (slow corner)" [pin_name $pin]]
+      set latest $arrival
+    }
+  }
   dict for {region tap} $taps {
     lappend trunk_buffers {*}[delay_to [$tap findITerm A] [list sample_mean [dict get $region_sinks $region]] \
       $latest clock_balance]
@@ -909,7 +920,7 @@ for {set round 0} {$round < 2} {incr round} {
 # its own. The repair also buffers other nets of the tree, so the regions are balanced again.
 repair_clock_nets -max_wire_length $clock_max_wire
 estimate_parasitics -placement
-balance_regions "after the partitions"
+balance_regions "after the partitions" $buffers
 
 # balance of the gates' subtrees
 # The balance of a gate region brings the mean of all its registers to the other regions', and
