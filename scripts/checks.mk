@@ -338,7 +338,7 @@ CLOCK_TRANSITION := 60
 check-clock-transition:
 	@failed=0; \
 	for level in $(CHECK_LEVELS); do \
-	  $(CHECK_MAKE) LEVEL=$$level$(if $(filter _c0,$(REV)),_c0) CHECK_LAYOUT=$$level check-clock-transition-level \
+	  $(CHECK_MAKE) LEVEL=$${level}$(if $(filter _c0,$(REV)),_c0) CHECK_LAYOUT=$$level check-clock-transition-level \
 	    || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
