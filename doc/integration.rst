@@ -8,7 +8,7 @@ chains and the supply nets ``VDD`` and ``VSS``. The port protocols are given in 
 specification (Interface, all sections) and are not repeated here.
 
 Outlines, pins, clock latencies and scan chains are read from the routed A0 layouts of the
-whole ``make signoff`` of commit 94aa0f9 at every level, with their LEF and timing views. The
+whole ``make signoff`` of commit 58723ad at every level, with their LEF and timing views. The
 bank's RTL is that of release 1.0 (commit 12c19f4); its layout, training's and the top's were
 made again for the repaired training RTL and the flow of that commit. Power and IR-drop figures
 are from the sign-off runs of that ``make signoff``. Coordinates are in um in the level's own
@@ -373,9 +373,9 @@ register clock arrival behind its ``clk`` pin. The table gives that mean at each
      - FF
    * - ``uoc_bank``
      - east edge, M6, y 17.104
-     - 266.4 ps
-     - 193.3 ps
-     - 151.5 ps
+     - 293.1 ps
+     - 211.8 ps
+     - 165.2 ps
    * - ``uoc_train``
      - north edge, M5, x 51.372
      - 196.6 ps
@@ -383,9 +383,9 @@ register clock arrival behind its ``clk`` pin. The table gives that mean at each
      - 112.2 ps
    * - ``uoc_top``
      - north edge, M7, x 186.320
-     - 498.0 ps
-     - 358.6 ps
-     - 278.8 ps
+     - 539.1 ps
+     - 384.6 ps
+     - 296.9 ps
 
 The partitions' figures are those that the flow writes beside each timing view. They are
 measured on the view's own extraction at every eighth flop (447 of the bank's 3,571 and 417 of
@@ -393,7 +393,7 @@ training's 2,917), with a 20 ps edge at the clock pin. A count over every flop o
 extraction differs from them by at most 0.3 ps. The top's figures are the mean over all 6,572 of
 its own flops from ``make report-clock-gates CHECK_STAGE=final``, with the constraints' input
 driver on ``clk``. The figure beside the top's view, sampled at 411 flops with a 20 ps edge,
-reads 481.0, 350.5 and 274.5 ps.
+reads 523.0, 377.2 and 292.9 ps.
 
 Each view also carries clock-tree arcs from ``clk``. Those below are the rising values at a
 20 ps input transition.
@@ -406,34 +406,33 @@ Each view also carries clock-tree arcs from ``clk``. Those below are the rising 
      - TT, min and max
      - FF, min and max
    * - ``uoc_bank``
-     - 206.5 and 280.1 ps
-     - 149.8 and 205.8 ps
-     - 117.0 and 163.6 ps
+     - 227.8 and 307.3 ps
+     - 169.4 and 223.3 ps
+     - 133.4 and 175.4 ps
    * - ``uoc_train``
      - 186.6 and 208.7 ps
      - 135.5 and 152.5 ps
      - 105.4 and 120.0 ps
    * - ``uoc_top``
-     - 444.8 and 537.7 ps
-     - 324.9 and 400.6 ps
-     - 250.9 and 319.8 ps
+     - 481.0 and 618.0 ps
+     - 348.4 and 443.5 ps
+     - 269.4 and 341.5 ps
 
 The arcs give the earliest and the latest clock sink (in the partitions' views, before the 5%
 derate), and their midpoint is not a balance point. In the bank the earliest sinks are the clock
 pins of the hint memories, because the tree clocks every memory ahead of the registers
-(Implementation plan, section Memory clock lead). On the bank's SS extraction the six memories'
-clock pins lie 33.0 to 54.6 ps ahead of the register mean (own memory clock check), and the arcs'
-midpoint lies 23.1 ps before the mean written beside the view. At FF ``u_data1``'s pin leads by
-9.1 ps, under the plan's 10 ps: a listed miss of this layout.
+(Implementation plan, section Memory clock lead). On the bank's extraction the six memories'
+clock pins lie 37.4 to 59.6 ps ahead of the register mean at SS and 21.9 to 28.6 ps at FF (own
+memory clock check), and the arcs' midpoint lies 25.5 ps before the mean written beside the view
+at SS.
 
-Inside the top, the 1,030 port registers lie between 24.8 ps before and 8.0 ps after the mean
-at SS, 17.8 ps before and 3.1 ps after at TT, and 18.6 ps before and 2.4 ps after at FF, by
-``make report-clock-gates`` on that layout. Sign-off's port skew check on it read 24.8 ps at SS
+Inside the top, the 1,030 port registers lie between 25.0 ps before and 12.9 ps after the mean
+at SS, 15.8 ps before and 7.9 ps after at TT, and 15.1 ps before and 5.1 ps after at FF, by
+``make report-clock-gates`` on that layout. Sign-off's port skew check on it read 24.9 ps at SS
 against its limit of 55.55 ps. Its flat timing (``make check-flat-timing``, a sample of up to
-200 flops a level) places the bank copies' registers 11.0 to 25.9 ps after the top's own at SS
-and 1.7 to 16.9 ps after them at FF, and training's 79.9 ps after them at SS and 55.3 ps at FF:
-the top's tree hung training's clock pin 147.6 ps after its aim (record Layout of the line-table
-repair), and the flat setup of the retirement records into training misses by 10.7 ps.
+200 flops a level) places the bank copies' registers 15.1 to 20.9 ps after the top's own at SS
+and 6.2 to 18.9 ps after them at FF, and training's 24.9 ps after them at SS and 30.6 ps at FF;
+its worst setup is +14.7 ps at SS and its worst hold +12.0 ps at FF.
 
 Port budgets
 ------------
@@ -547,8 +546,8 @@ the sustained workload at TT.
      - IR drop, ``VSS``, A0 / B0
      - share of the limit
    * - ``uoc_bank``
-     - 33.26 / 33.26 mW
-     - 0.44% / 0.44%
+     - 33.31 / 33.31 mW
+     - 0.445% / 0.445%
      - 0.45% / 0.45%
      - 1%
    * - ``uoc_train``
@@ -557,18 +556,18 @@ the sustained workload at TT.
      - 0.53% / 0.53%
      - 1%
    * - ``uoc_top``
-     - 153.87 / 153.88 mW for the whole cache
+     - 153.99 / 154.00 mW for the whole cache
      - 1.11% / 1.11%
      - 1.10% / 1.10%
      - 2%
 
-The figures are from the sign-off runs of the whole ``make signoff`` of 94aa0f9 (record Layout
-of the line-table repair). The top's analysis loads each partition's supply pins with that
+The figures are from the sign-off runs of the whole ``make signoff`` of 58723ad (record Clock
+leads on the line-table layout). The top's analysis loads each partition's supply pins with that
 partition's full power at the same stepping as its configuration states (four banks of 33.20 mW
 and training's 5.19 mW), which leaves about 16 mW for the top's own cells. The worst drops of a
-partition and the top add to 1.55% on ``VDD`` (bank) and 1.63% on ``VSS`` (training). Idle, with
-the clock running and no transfers, the standard cells of the whole cache take 4.44 mW against
-59.71 mW loaded in A0 (own check of the same run).
+partition and the top add to 1.56% on ``VDD`` (bank) and 1.63% on ``VSS`` (training). Idle, with
+the clock running and no transfers, the standard cells of the whole cache take 4.52 mW against
+60.08 mW loaded in A0 (own check of the same run).
 
 Scan
 ----
@@ -599,7 +598,7 @@ Top chain *i* runs through the top's own segment of 1,643 flops and then through
 each partition, from north to south: ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3`` and
 ``u_train``, whose ``scan_out[i]`` drives the top's ``scan_out[i]``. The partitions' scan inputs
 are therefore driven only by the chain, and the partitions' ``scan_en`` pins by the top's. The
-lengths and polarities were traced on the routed netlists of 94aa0f9, and every chain shifted
+lengths and polarities were traced on the routed netlists of 58723ad, and every chain shifted
 its pattern bit for bit in simulation of those netlists (``make check-scan``).
 
 Reset
@@ -651,7 +650,7 @@ B0 has timing views of its own, with their own latency figures and clock-tree ar
 views are in the hand-off. A parent of B0 takes its clock and timing figures from them, not from
 the tables of this manual. The mean register latencies written beside the B0 views (every
 eighth flop, 20 ps edge at the clock pin) are as follows, on the layouts of the whole ``make
-signoff`` of 94aa0f9.
+signoff`` of 58723ad.
 
 .. list-table::
    :header-rows: 1
@@ -661,17 +660,17 @@ signoff`` of 94aa0f9.
      - TT, A0 / B0
      - FF, A0 / B0
    * - ``uoc_bank``
-     - 266.4 / 266.4 ps
-     - 193.3 / 193.3 ps
-     - 151.5 / 151.5 ps
+     - 293.1 / 293.1 ps
+     - 211.8 / 211.8 ps
+     - 165.2 / 165.2 ps
    * - ``uoc_train``
      - 196.6 / 196.6 ps
      - 143.1 / 143.1 ps
      - 112.2 / 112.2 ps
    * - ``uoc_top``
-     - 481.0 / 481.1 ps
-     - 350.5 / 350.7 ps
-     - 274.5 / 274.6 ps
+     - 523.0 / 523.5 ps
+     - 377.2 / 377.7 ps
+     - 292.9 / 293.4 ps
 
 The clock trees are unchanged by B0.
 

@@ -363,7 +363,11 @@ against 262 ps on the routed bank), so this is 20 ps at SS. The tag macro's outp
 any lead above -52 ps, and the paths between macros lose at most the 60 ps by which two leads in
 the window can differ, which leaves 87 ps on ``u_data0``. The tree aims every macro at a lead of
 50 ps at SS, and must place each one between 20 and 80 ps at SS and at 10 ps or more at FF. The
-window holds for A0 and B0 alike, since B0 keeps the tree.
+window holds for A0 and B0 alike, since B0 keeps the tree. A macro's clock chain across the bank
+can take as long as the registers' own tree, so where a chain leaves its macro short of 50 ps at
+SS or of 15 ps at FF, the tree delays the registers' tree at its root instead; each chain starts
+at the partition gate where its first wire would be long, so that the gate's net stays within
+the 60 ps clock transition limit.
 
 Timing budgets
 --------------

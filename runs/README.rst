@@ -793,3 +793,124 @@ the macros and partitions, taps included, and routed rows leave out taps and fil
      - not read
      - not read
      - Layout of the line-table repair
+   * - ``uoc_bank`` A0
+     - 58723ad
+     - clean make signoff; memory chains start at the gate where their first wire is long, and one buffer delays the registers' tree; sign-off PASS, 28 checks; own memory clock check passes (37.4 to 59.6 ps at SS, 21.9 to 28.6 ps at FF)
+     - 68.1
+     - 0
+     - 11.6
+     - not read
+     - 0
+     - 29,060
+     - 3,827.6
+     - Clock leads on the line-table layout
+   * - ``uoc_bank`` B0
+     - 58723ad
+     - clean make signoff; ECO on that A0 (188 added, 6 resized); sign-off PASS, 29 checks
+     - 68.2
+     - 0
+     - 6.7 (on 10 ps)
+     - not read
+     - 0
+     - 29,248
+     - 3,841.3
+     - Clock leads on the line-table layout
+   * - ``uoc_train`` A0
+     - 58723ad
+     - clean make signoff; sign-off PASS, 27 checks; own utilization check 57.6%
+     - 24.5
+     - 0
+     - 11.8
+     - not read
+     - 0
+     - 36,111
+     - 4,684.7
+     - Clock leads on the line-table layout
+   * - ``uoc_train`` B0
+     - 58723ad
+     - clean make signoff; ECO on that A0; sign-off PASS, 28 checks; 57.6%
+     - 24.5
+     - 0
+     - 6.8 (on 10 ps)
+     - not read
+     - 0
+     - 36,121
+     - 4,685.6
+     - Clock leads on the line-table layout
+   * - ``uoc_top`` A0
+     - 58723ad
+     - clean make signoff; training's registers 4.2 ps before the top's after the tree stage (24.9 ps after them in flat timing); sign-off PASS, 29 checks; own flat timing func SS setup +14.7 ps
+     - 45.1
+     - 0
+     - 11.6
+     - not read
+     - 0
+     - 40,203
+     - 5,417.7
+     - Clock leads on the line-table layout
+   * - ``uoc_top`` B0
+     - 58723ad
+     - clean make signoff; ECO on that A0 (527 added, 364 resized, 78 moved); sign-off PASS, 30 checks; own flat timing func SS setup +14.8 ps
+     - 48.1
+     - 0
+     - 6.9 (on 10 ps)
+     - not read
+     - 0
+     - 40,730
+     - 5,458.3
+     - Clock leads on the line-table layout
+   * - ``uoc_bank_c0``
+     - 58723ad
+     - clean make signoff; sign-off OPEN on placed cells (25,315)
+     - 24.2
+     - 0
+     - 7.1 (on 10 ps)
+     - not read
+     - 0
+     - 25,315
+     - 3,805.4
+     - Clock leads on the line-table layout
+   * - ``uoc_train_c0``
+     - 58723ad
+     - clean make signoff; sign-off PASS, 28 checks; own utilization check 59.2% (miss)
+     - 31.3
+     - 0
+     - 2.7 (on 10 ps)
+     - not read
+     - 0
+     - 32,116
+     - 4,818.0
+     - Clock leads on the line-table layout
+   * - ``uoc_top_c0``
+     - 58723ad
+     - clean make signoff; tree stage +0.4 ps; routing stage -45.6 ps on global routes after repair and 59 markers in the spine south of the hub; the ECO stage fails with 2,433 markers, no layout
+     - -45.6 (routing stage)
+     - not read
+     - 15.7 (routing stage)
+     - 12 edges at block edges
+     - 2,433
+     - not read
+     - not read
+     - Clock leads on the line-table layout
+   * - ``uoc_top`` A0
+     - f019db9
+     - trial, not kept: each partition's pin fed over a chain of trunk buffers, trunk step 90 um; every partition's registers within 5 ps of the top's at the tree stage; 32 markers in the spine just south of the hub, 679 after the ECO stage's reroutes
+     - 21.2 (routing stage)
+     - not read
+     - 13.0 (routing stage)
+     - 5 edges at block edges
+     - 679
+     - not read
+     - not read
+     - Clock leads on the line-table layout
+   * - ``uoc_top`` A0
+     - f019db9
+     - trial, not kept: as above, with the trunk and chain buffers kept out of the spine from 25 um south of the hub through it; 28 markers at the same place
+     - not read
+     - not read
+     - not read
+     - not read
+     - 28
+     - not read
+     - not read
+     - Clock leads on the line-table layout

@@ -5,36 +5,36 @@ uoc_bank,bench_lines_per_kcycle,1000
 uoc_bank,bench_load_end_ns,4722
 uoc_bank,bench_load_start_ns,274
 uoc_bank,bench_lookup_latency_cycles,6
-uoc_bank,cell_area_um2,3815.08
+uoc_bank,cell_area_um2,3827.6
 uoc_bank,core_area_um2,19712.2
 uoc_bank,die_area_um2,19712.2
 uoc_bank,excepted_endpoints,0
 uoc_bank,exceptions,2
-uoc_bank,hold_slack_ns,0.014244
+uoc_bank,hold_slack_ns,0.011649
 uoc_bank,period_ns,1.111
-uoc_bank,power_mw,33.2593
-uoc_bank,setup_slack_ns,0.071948
+uoc_bank,power_mw,33.3062
+uoc_bank,setup_slack_ns,0.068099
 uoc_bank,synth_cells,19762
 uoc_bank,timed_endpoints,16856
-uoc_bank,wire_length_um,307244
+uoc_bank,wire_length_um,307812
 uoc_bank_b0,bench_idle_end_ns,6064
 uoc_bank_b0,bench_idle_start_ns,4730
 uoc_bank_b0,bench_lines_per_kcycle,1000
 uoc_bank_b0,bench_load_end_ns,4722
 uoc_bank_b0,bench_load_start_ns,274
 uoc_bank_b0,bench_lookup_latency_cycles,6
-uoc_bank_b0,cell_area_um2,3829.38
+uoc_bank_b0,cell_area_um2,3841.33
 uoc_bank_b0,core_area_um2,19712.2
 uoc_bank_b0,die_area_um2,19712.2
 uoc_bank_b0,excepted_endpoints,0
 uoc_bank_b0,exceptions,2
-uoc_bank_b0,hold_slack_ns,0.007398
+uoc_bank_b0,hold_slack_ns,0.006738
 uoc_bank_b0,period_ns,1.111
-uoc_bank_b0,power_mw,33.2612
-uoc_bank_b0,setup_slack_ns,0.071639
+uoc_bank_b0,power_mw,33.3079
+uoc_bank_b0,setup_slack_ns,0.068154
 uoc_bank_b0,synth_cells,19762
 uoc_bank_b0,timed_endpoints,16856
-uoc_bank_b0,wire_length_um,307326
+uoc_bank_b0,wire_length_um,307884
 uoc_bank_c0,bench_idle_end_ns,6064
 uoc_bank_c0,bench_idle_start_ns,4730
 uoc_bank_c0,bench_lines_per_kcycle,1000
@@ -63,18 +63,18 @@ uoc_top,bench_lines_per_kcycle,1000
 uoc_top,bench_load_end_ns,4722
 uoc_top,bench_load_start_ns,274
 uoc_top,bench_lookup_latency_cycles,6
-uoc_top,cell_area_um2,5385.24
+uoc_top,cell_area_um2,5417.71
 uoc_top,core_area_um2,159464
 uoc_top,die_area_um2,159680
 uoc_top,excepted_endpoints,0
 uoc_top,exceptions,2
-uoc_top,hold_slack_ns,0.011587
+uoc_top,hold_slack_ns,0.011601
 uoc_top,period_ns,1.111
-uoc_top,power_mw,153.87
-uoc_top,setup_slack_ns,0.024138
+uoc_top,power_mw,153.993
+uoc_top,setup_slack_ns,0.04511
 uoc_top,synth_cells,13626
 uoc_top,timed_endpoints,32286
-uoc_top,wire_length_um,816479
+uoc_top,wire_length_um,816415
 uoc_top_b0,bench_hot_line_alone_seen_cycles,5
 uoc_top_b0,bench_hot_line_loops_seen_cycles,5
 uoc_top_b0,bench_hot_line_paired_seen_cycles,7
@@ -85,18 +85,18 @@ uoc_top_b0,bench_lines_per_kcycle,1000
 uoc_top_b0,bench_load_end_ns,4722
 uoc_top_b0,bench_load_start_ns,274
 uoc_top_b0,bench_lookup_latency_cycles,6
-uoc_top_b0,cell_area_um2,5425.48
+uoc_top_b0,cell_area_um2,5458.3
 uoc_top_b0,core_area_um2,159464
 uoc_top_b0,die_area_um2,159680
 uoc_top_b0,excepted_endpoints,0
 uoc_top_b0,exceptions,2
-uoc_top_b0,hold_slack_ns,0.006143
+uoc_top_b0,hold_slack_ns,0.006902
 uoc_top_b0,period_ns,1.111
-uoc_top_b0,power_mw,153.883
-uoc_top_b0,setup_slack_ns,0.026518
+uoc_top_b0,power_mw,154.004
+uoc_top_b0,setup_slack_ns,0.048129
 uoc_top_b0,synth_cells,13626
 uoc_top_b0,timed_endpoints,32286
-uoc_top_b0,wire_length_um,819864
+uoc_top_b0,wire_length_um,819915
 uoc_top_c0,bench_hot_line_alone_seen_cycles,5
 uoc_top_c0,bench_hot_line_loops_seen_cycles,5
 uoc_top_c0,bench_hot_line_paired_seen_cycles,7
